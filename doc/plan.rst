@@ -1,0 +1,243 @@
+Jeonju-CME design plan
+======================
+
+Jeonju-CME (``cme``) is the compaction merge engine of the key-value SSD
+controller. Firmware picks a tier of the log-structured tree and sends a job;
+the engine merges up to ``RUNS`` sorted runs of that tier into the next level
+at one record per cycle, and forwards untouched every block whose key interval
+meets no other run. A second job type scores candidate files by their overlap
+with the next level. The block is one flat ASAP7 level at 1.0 GHz with 22 SRAM
+macros at ``RUNS = 8``. What is seen at the ports and registers is specified in
+the interface document (Jeonju-CME interface); this plan describes the inside.
+
+Data flow
+---------
+
+A merge job runs in three phases that overlap once started.
+
+1. The reader loads every run's fence table into the run's fence bank, one
+   return beat (four entries) a request. A bank stores a beat in four cycles
+   and holds the return port while a second beat for it waits.
+2. The gate walks every run's fences in order, at most one decision a cycle
+   across runs, and takes at most 6 cycles from a fence read to its pass or
+   fetch decision. A fetch decision queues the block for the reader and an
+   order entry for the run's unpacker. A pass decision queues only an order
+   entry, behind the fetches that precede it.
+3. The reader issues each fetched block as 8 requests of 16 beats, for a run
+   only when its prefetch buffer has room for the whole request (credits).
+   The unpacker writes returns into the run's prefetch slots and feeds the
+   merge tree's leaf with the run's records in order, a pass marker where the
+   order queue holds one, and an end-of-run token after the last block.
+
+The merge tree pops one token a cycle at its root. The filter drops shadowed
+versions and, in a bottom-level job, tombstones. The packer fills output
+blocks in a ring of four 64-slot halves, streams closed blocks to the write
+stream, and sends descriptors in the order blocks close.
+
+Units
+-----
+
+================== =================== =====================================================
+unit               module              function
+================== =================== =====================================================
+job intake         ``cme_job``         takes job beats, checks them, holds the run
+                                       parameters, starts the job, sends the job-end
+                                       descriptor, drives the root clock enable
+reader             ``cme_reader``      read requests, credits, fence pacing, epoch,
+                                       return checks and routing, drain window
+interval gate      ``cme_gate``        fence banks, pass or fetch decisions
+record unpacker    ``cme_unpacker``    one per run: order queue, pad drop, key order
+                                       check, pass markers, end of run, leaf credits
+prefetch pair      ``cme_prefetch_pair`` one per pair of runs: the two prefetch macros
+                                       that hold both runs' slots
+merge tree         ``cme_merge_tree``  ``RUNS - 1`` nodes of ``cme_merge_node``
+filter             ``cme_filter``      shadowed versions and tombstones
+block packer       ``cme_packer``      output ring, write stream, descriptors
+range scorer       ``cme_scorer``      key tables and the overlap count
+registers          ``cme_regs``        AXI4-Lite slave, counters, events
+clocks             ``cme_clocks``      ``reg_clk`` gate and phase, engine root gate
+clock gate         ``cme_clock_gate``  the wrapped ICG cell, test enable on ``scan_en``
+reset synchronizer ``cme_reset_sync``  two flip-flops on ``core_clk``
+memory wrappers    ``cme_sram_64x256``, the only modules that instantiate macros
+                   ``cme_sram_256x64``
+================== =================== =====================================================
+
+Shared constants stand in ``cme_pkg``.
+
+Tokens
+~~~~~~
+
+Inside the tree a token is 258 bits: bits 257:256 give the kind (0 record,
+1 pass marker, 2 end of run) and bits 255:0 the record. A marker's key is the
+passed block's fence followed by 64 zero bits, its bits 74:72 the run and bits
+71:64 the block index, and all other bits zero. No other run holds a key with
+a prefix in the passed block's interval, so the marker leaves the root exactly
+between the records that precede and follow the block in merge order.
+
+Merge node
+~~~~~~~~~~
+
+Each node has two input queues and compares their heads (key, then bits 63:0
+descending, input 0 first on a tie), and pops the winner in the same cycle.
+This compare-and-pop loop is the design's critical loop and stays in one
+cycle. A node waits while either input is empty, unless that input has
+delivered its end-of-run token; then the other input passes alone. When both
+inputs have delivered end of run, the node sends one end-of-run token and
+clears both flags. Input queues hold ``LEAF_CREDITS`` (4) tokens, with credit
+returned by a register, so no ready signal crosses a node boundary
+combinationally. Input 0 of a leaf node is the even run of its pair.
+
+Filter
+~~~~~~
+
+The filter keeps the last key that left the root, cleared at every job start.
+A record with the same key is dropped. Every record updates the last key, a
+dropped tombstone included. Markers and end-of-run tokens pass unchanged and
+leave the last key alone.
+
+Packer
+~~~~~~
+
+The four output macros form a ring of 64-slot halves. The open block takes one
+or two halves; a closed block streams out of its halves while the next block
+fills the following ones, so a read and a write never meet on one macro. A
+marker closes the open block (when it holds a record), and the next block opens
+at once in the next free half, so a passed block costs one cycle. The end of
+run closes the last block, after which the packer signals the job's end to the
+intake with its record count.
+
+Prefetch pairs
+~~~~~~~~~~~~~~
+
+A run that supplies most records needs a write and a read of its buffer each
+cycle, which one single-port macro cannot give. Runs ``2i`` and ``2i+1``
+therefore share two macros: slot ``s`` of a run lies in macro ``s mod 2``, at
+an address that joins the run's parity and ``s / 2``. A read takes its macro's
+port; a write waits in a holding register for the other macro. A pair sustains
+one read and one write each cycle whatever the mix. A return never bypasses a
+buffer while the buffer or its read path holds a record of that run.
+
+Full rate
+~~~~~~~~~
+
+One dominant run needs its 64 slots to cover the return latency plus one
+16-beat request and the read path. With the 32-cycle return latency that the
+interface states, 32 + 16 + 8 cycles of read path and credit return leave 8
+slots of margin. The merge rate is measured over each workload job's steady
+window, from the cycle the job's first token leaves the root to the cycle its
+last token leaves. Before the window, a job spends its fence loads
+(``ceil(blocks / 4)`` beats a run) and the first return latency. Inside it, a
+pad slot costs a return cycle and gives no token, so the workload fetches only
+full blocks.
+
+Internal interfaces
+-------------------
+
+Every engine unit takes ``clk`` (the engine clock behind the root gate),
+``rst`` (the synchronous core reset, active high) and ``scan_en``. The intake,
+the counters and the return-ready register also take ``clk_free``, the
+ungated ``core_clk``. A one-cycle pulse is written "pulse". ``RUNS`` is a
+parameter of every unit that needs it.
+
+Job parameters (``cme_job`` to reader, gate, unpacker, filter, scorer),
+stable from the start pulse to the job-end descriptor:
+
+======================================= ===== =================================
+signal                                  width meaning
+======================================= ===== =================================
+``merge_start``, ``score_start``        1     pulse, a job begins
+``job_runs``                            4     run count of a merge job
+``job_bottom``                          1     bottom-level merge
+``run_fence_addr[RUNS]``                48    fence table address
+``run_block_addr[RUNS]``                48    first block address
+``run_blocks[RUNS]``                    9     block count, 1 to 256
+``run_last[RUNS]``                      64    last-key prefix
+``cand_addr``, ``next_addr``            48    key table addresses
+``cand_count``, ``next_count``          7     key table sizes
+======================================= ===== =================================
+
+Arrays of ``RUNS`` are packed, ``[RUNS-1:0][W-1:0]``.
+
+Leaf interface (unpacker ``r`` to tree leaf input ``r``):
+
+================= ===== ===== =================================================
+signal            dir   width meaning
+================= ===== ===== =================================================
+``leaf_valid``    in    1     a token is sent this cycle, from a register
+``leaf_token``    in    258   the token
+``leaf_credit``   out   1     pulse from a register, one slot of the leaf queue
+                              freed
+================= ===== ===== =================================================
+
+The unpacker starts every job with ``LEAF_CREDITS`` credits (they are all back
+once the previous job ended) and sends only with a credit in hand.
+
+End of job (packer and scorer to intake):
+
+======================= ===== ===================================================
+signal                  width meaning
+======================= ===== ===================================================
+``merge_done``          1     pulse, the last block of the job is closed and its
+                              descriptors are queued
+``merge_records``       32    records on the write stream for the job, valid with
+                              ``merge_done``
+``score_done``          1     pulse, the scorer has its result
+``score_index``         6     chosen candidate
+``score_count``         7     its overlap count
+``job_end_valid``       1     intake to packer: a job-end descriptor to queue
+``job_end_data``        64    its data
+``job_end_ready``       1     packer takes it
+``job_end_sent``        1     packer to intake, pulse, the job-end descriptor was
+                              accepted at the port
+======================= ===== ===================================================
+
+The packer sends the reset descriptor by itself after every core reset.
+
+Counter pulses (units to ``cme_regs``): ``count_records_in`` (root token of
+kind record), ``count_records_out`` (write beat accepted), ``count_dropped``
+(filter drop), ``count_passed`` and ``count_written`` (passed and rebuilt
+descriptors accepted), ``count_fetched`` (gate fetch decision),
+``count_stale`` and ``count_excess`` (reader), ``count_malformed`` (intake, a
+beat discarded), ``count_order[RUNS]`` (unpackers), ``count_jobs`` (same as
+``job_end_sent``), ``malformed_job`` (intake, a job ended malformed), and
+``score_done`` with its result. ``cme_regs`` returns ``job_enable`` and
+``counter_clear`` and reads ``busy`` and ``last_tag`` from the intake.
+
+Root clock enable: every unit drives ``busy`` while it holds any work or any
+state that must still reach a port (reset descriptor, outstanding reads, the
+drain window, a block not yet streamed). The reader drives ``rd_ret_ready``
+from a register on ``clk_free`` that rises only when the engine wants returns
+or ``rd_ret_valid`` is seen, and the root enable includes that register, so a
+beat is never taken while the engine clock is stopped. The root enable is the
+OR of every ``busy``, ``rd_ret_ready`` and the core reset.
+
+Clocks and resets
+-----------------
+
+``core_clk`` feeds three branches: the ungated branch (the intake, the
+counters, the return-ready register, the synchronizers, the phase flip-flop),
+the root gate of the engine, and the ``reg_clk`` gate. Below the root gate,
+leaf gates follow the register enables of every wide register group. Every
+gate is a ``cme_clock_gate``. Reset forces every gate open, so every
+flip-flop sees its synchronous reset.
+
+The ``reg_clk`` gate opens when the phase flip-flop is high, so ``reg_clk``
+has one edge every second ``core_clk`` edge. The phase flip-flop and the read
+epoch form the group that is reset only while both resets are asserted; during
+that reset the ``reg_clk`` gate is held open, so the register block sees reset
+edges. A register reset alone therefore leaves ``reg_clk`` at 2.0 ns.
+
+Both resets are synchronized on ``core_clk`` through two flip-flops without
+asynchronous clear, for assertion as well as release, so all registers enter
+and leave reset at one edge. The register reset is synchronized on
+``core_clk`` as well, because ``reg_clk`` itself depends on the group that
+both resets clear. With two cycles of synchronizer, one cycle for the gates to
+open and two ``reg_clk`` edges for the register block, 8 ``core_clk`` cycles
+is the minimum assertion of each reset.
+
+The read epoch advances at every job start and every core reset. A power-up
+reset returns it to 0, which may equal the epoch of reads cut by that reset.
+The drain window covers this case: for 1024 cycles after any core reset the
+reader issues no request and discards every return, and the interface requires
+every beat within 1024 cycles of its request, so no beat of a cut job can
+arrive after the window.
