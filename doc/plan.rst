@@ -123,9 +123,12 @@ Full rate
 One dominant run needs its 64 slots to cover the return latency plus one
 16-beat request and the read path. With the 32-cycle return latency that the
 interface states, 32 + 16 + 8 cycles of read path and credit return leave 8
-slots of margin. The merge rate is measured over each workload job's steady
-window, from the cycle the job's first token leaves the root to the cycle its
-last token leaves. Before the window, a job spends its fence loads
+slots of margin. The merge rate is measured at the ports over each workload
+job's steady window, from the cycle of the job's first write beat to the cycle
+of its last write beat or passed descriptor, as write beats plus passed
+descriptors per 1000 cycles, in jobs that drop no record. Every token reaches
+the ports a fixed number of cycles after it leaves the root, so this equals
+the rate at the root within the rounding. Before the window, a job spends its fence loads
 (``ceil(blocks / 4)`` beats a run) and the first return latency. Inside it, a
 pad slot costs a return cycle and gives no token, so the workload fetches only
 full blocks.
