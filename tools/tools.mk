@@ -1,0 +1,17 @@
+# synthesis, RVT before LVT and SLVT left to the router's repair
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_VT = RVT LVT
+REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -G RUNS=$(RUNS)
+
+# layout
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# equivalence
+EQUIV = eqcheck --config
+EQUIV_JOB = tools/eqcheck.yaml
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# simulation
+SIM = poppy sim
