@@ -1,0 +1,147 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP = cme
+RUNS ?= 8
+THREADS = 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_BUILD ?= build/flow
+STAMPS = $(FLOW_BUILD)/stamps
+LOGS = $(FLOW_BUILD)/logs
+
+export FLOW_BUILD PLATFORM_DIR RUNS
+
+include tools/tools.mk
+
+# design sources
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+endif
+FUNC_SDC = constraints/cme_func.sdc
+SHIFT_SDC = constraints/cme_shift.sdc
+
+# layout stages and the scripts that every stage sources
+STAGES = 2_floorplan 3_pdn 4_global_place 5_place
+STAGE_SCRIPT_2_floorplan = flow/floorplan.tcl
+STAGE_SCRIPT_3_pdn = flow/pdn.tcl
+STAGE_SCRIPT_4_global_place = flow/global_place.tcl
+STAGE_SCRIPT_5_place = flow/place.tcl
+STAGE_BEFORE_2_floorplan = $(FLOW_BUILD)/1_synth.v
+STAGE_BEFORE_3_pdn = $(FLOW_BUILD)/2_floorplan.odb
+STAGE_BEFORE_4_global_place = $(FLOW_BUILD)/3_pdn.odb
+STAGE_BEFORE_5_place = $(FLOW_BUILD)/4_global_place.odb
+FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl,$(wildcard flow/*.tcl))
+
+.PHONY: all synth floorplan pdn gpl place picture early ci clean FORCE
+.PHONY: eq-synth eq-gpl eq-place
+
+all: place
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+gpl: $(FLOW_BUILD)/4_global_place.odb
+place: $(FLOW_BUILD)/5_place.odb
+
+# Content stamps: a stamp holds the hash of its stage's inputs and settings, and is rewritten
+# only when that hash changes, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): inputs changed"; fi
+endef
+
+# synthesis
+$(STAMPS)/1_synth: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),$(TOP) $(RUNS) $(SYNTH_VT) $(RTL_FILES) $(RTL_INCLUDES))
+
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth
+	@mkdir -p $(LOGS) $(FLOW_BUILD)/synth
+	rm -rf $@ $(FLOW_BUILD)/synth/*
+	printf '%s\n' $(RTL_FILES) > $(FLOW_BUILD)/synth/files.f
+	SYNTH_FILES=$(FLOW_BUILD)/synth/files.f SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_TOP=$(TOP) \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_VT="$(SYNTH_VT)" SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_THREADS=$(THREADS) \
+	    $(SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	grep -A6 '^cells ' $(LOGS)/1_synth.log
+	grep '^vt ' $(LOGS)/1_synth.log
+	cp $(FLOW_BUILD)/synth/synth.v $@
+
+# layout stages, each from the one before
+define layout_stage
+$(STAMPS)/$(1): $(STAGE_BEFORE_$(1)) FORCE
+	$$(call stamp,$(STAGE_BEFORE_$(1)) $(STAGE_SCRIPT_$(1)) $$(FLOW_SHARED) $(FUNC_SDC) tools/tools.mk,$(RUNS))
+
+$(FLOW_BUILD)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(LOGS)
+	rm -f $(FLOW_BUILD)/$(1).odb $(FLOW_BUILD)/$(1).def
+	$$(PNR) -log $(LOGS)/$(1).log $(STAGE_SCRIPT_$(1)) > /dev/null || { tail -20 $(LOGS)/$(1).log; exit 1; }
+
+$(FLOW_BUILD)/$(1).def: $(FLOW_BUILD)/$(1).odb ;
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+picture: $(FLOW_BUILD)/5_place.def
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# equivalence of a netlist of the flow with the RTL
+$(STAMPS)/reference: FORCE
+	$(call stamp,$(RTL_FILES) tools/tools.mk,$(TOP) $(RUNS) $(RTL_FILES) $(RTL_INCLUDES))
+
+$(FLOW_BUILD)/reference/ref.v: $(STAMPS)/reference
+	@mkdir -p $(@D) $(LOGS)
+	rm -f $(@D)/*
+	$(REFERENCE) $(addprefix -I ,$(RTL_INCLUDES)) -o $@ --findings $(@D)/ref.findings $(RTL_FILES) \
+	    > $(LOGS)/reference.log 2>&1 || { tail -20 $(LOGS)/reference.log; exit 1; }
+
+# The checker refuses paths through links and inputs in its own folder, so each check runs in
+# the resolved folder with its inputs one level below. The scan outputs leave both designs,
+# since the chains drive them only in the netlist.
+DROP_SCAN_OUT = import re, sys; \
+    text = open(sys.argv[1]).read(); \
+    header = re.search(r"module\s+$(TOP)\s*\(([^;]*)\)\s*;", text); \
+    ports = ", ".join(port for port in re.split(r"\s*,\s*", header.group(1).strip()) if port != "scan_out"); \
+    text = text[:header.start(1)] + ports + text[header.end(1):]; \
+    text = re.sub(r"\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;", r"wire\1 scan_out;", text, count=1); \
+    sys.stdout.write(text)
+
+define equivalence
+eq-$(1): $(FLOW_BUILD)/reference/ref.v $(2)
+	rm -rf $(FLOW_BUILD)/eq_$(1)
+	mkdir -p $(FLOW_BUILD)/eq_$(1)/in
+	cp $(FLOW_BUILD)/reference/ref.v $(FLOW_BUILD)/reference/ref.v.boxes $(FLOW_BUILD)/eq_$(1)/in/
+	cp -r $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/eq_$(1)/in/stages
+	$(if $(filter %.odb,$(2)), \
+	    echo 'read_db $(2); write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(FLOW_BUILD)/eq_$(1)/netlist.v' \
+	        > $(FLOW_BUILD)/eq_$(1)/netlist.tcl && \
+	    $$(PNR) -log $(FLOW_BUILD)/eq_$(1)/netlist.log $(FLOW_BUILD)/eq_$(1)/netlist.tcl > /dev/null, \
+	    cp $(2) $(FLOW_BUILD)/eq_$(1)/netlist.v)
+	python3 -c '$$(DROP_SCAN_OUT)' $(FLOW_BUILD)/eq_$(1)/netlist.v > $(FLOW_BUILD)/eq_$(1)/in/net.v
+	{ cat $$(EQUIV_JOB); echo "liberty_files: [$$(EQUIV_LIB_LIST)]"; } > $(FLOW_BUILD)/eq_$(1)/job.yaml
+	cd $$$$(readlink -f $(FLOW_BUILD)/eq_$(1)) && $$(EQUIV) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	tail -1 $(FLOW_BUILD)/eq_$(1)/run.log
+endef
+comma = ,
+space = $(subst x, ,x)
+EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))
+$(eval $(call equivalence,synth,$(FLOW_BUILD)/1_synth.v))
+$(eval $(call equivalence,gpl,$(FLOW_BUILD)/4_global_place.odb))
+$(eval $(call equivalence,place,$(FLOW_BUILD)/5_place.odb))
+
+# constraints and taps before routing
+EARLY_STAGE ?= 5_place
+early: $(FLOW_BUILD)/$(EARLY_STAGE).def
+	signoff run signoff/cme.toml --early $<
+
+ci:
+	signoff run signoff/cme.toml --only lock,design,bench
+	$(MAKE) gpl
+	$(MAKE) eq-gpl
+	$(MAKE) early EARLY_STAGE=4_global_place
+
+clean:
+	rm -rf $(FLOW_BUILD)
+
+FORCE:
