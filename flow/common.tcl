@@ -1,0 +1,60 @@
+set_thread_count 4
+
+set platform $::env(PLATFORM_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set build $::env(FLOW_BUILD)
+set runs [expr {[info exists ::env(RUNS)] ? $::env(RUNS) : 8}]
+
+# slow corner libraries, every threshold flavour
+set vt_flavours {R L SL}
+set lib_files {}
+foreach vt $vt_flavours {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend lib_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+  }
+  lappend lib_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+}
+set macro_masters {fakeram7_64x256 fakeram_256x64}
+foreach master $macro_masters {
+  lappend lib_files $platform/lib/NLDM/$master.lib
+}
+foreach lib $lib_files {
+  read_liberty $lib
+}
+
+# design from the netlist, a DEF or the previous stage
+if {[file extension $design_input] eq ".odb"} {
+  read_db $design_input
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+  if {[file extension $design_input] eq ".def"} {
+    read_def $design_input
+  } else {
+    read_verilog $design_input
+    link_design cme
+  }
+}
+
+# parasitics
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_wire_rc -clock -layer M5
+
+# signals stay on M2 to M7, so M8 and M9 carry only the grid
+set signal_layers M2-M7
+set clock_layers M4-M7
+if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$flow_dir/../constraints/cme_func.sdc"}]
+read_sdc $sdc_file

@@ -1,0 +1,30 @@
+set design_input $::env(FLOW_BUILD)/4_global_place.odb
+source [file dirname [info script]]/common.tcl
+
+# slow corner with 5 % on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+estimate_parasitics -placement
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+write_db $build/5_place.odb
+write_def $build/5_place.def
+
+# reports
+set report $build/5_place.rpt
+tee -file $report -quiet {report_design_area}
+foreach clock [all_clocks] {
+  set group [get_property $clock name]
+  tee -file $report -append -quiet [list report_checks -path_group $group -path_delay max -format end -group_path_count 1]
+}
+tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -max -digits 1}
+tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1}
