@@ -2,7 +2,7 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set out $::env(SYNTH_OUT)
 set_thread_count $::env(SYNTH_THREADS)
 
-# slow corner; the first flavour gives the flops and clock buffers
+# slow corner, in the flavours of SYNTH_VT
 set libs {}
 foreach vt $::env(SYNTH_VT) {
     foreach group {INVBUF SIMPLE AO OA SEQ} {

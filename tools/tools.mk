@@ -1,4 +1,4 @@
-# synthesis, RVT before LVT and SLVT left to the router's repair
+# synthesis, with SLVT left to the router's repair
 SYNTH = gatesyn tools/synth.tcl
 SYNTH_VT = RVT LVT
 REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -G RUNS=$(RUNS)
