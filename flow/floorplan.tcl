@@ -6,11 +6,9 @@ source $flow_dir/scan.tcl
 scan_swap_flops
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # macros by role
 set prefetch {}
-set key_tables {}
 set fence_banks {}
 set output_buffers {}
 foreach inst [$block getInsts] {
@@ -67,8 +65,7 @@ foreach entry [lsort -integer -index 0 $fence_banks] {
 # sizes in um
 proc master_size {inst} {
   set master [$inst getMaster]
-  set dbu [[$master getDb] getTech]
-  set dbu [$dbu getDbUnitsPerMicron]
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
@@ -165,8 +162,6 @@ proc blockage {x1 y1 x2 y2 soft} {
 # Channel mouths are kept light for the placer, because routes to the logic
 # south of the fence banks and north of the output buffers turn there.
 set mouth 10.0
-set fence_west_edge [expr {$x_fence - $halo}]
-set fence_east_edge [expr {$x_fence + $fence_width + $halo}]
 blockage [expr {$wide_width + $halo}] [expr {$fence_bottom - $mouth}] \
   [expr {$x_middle - $halo}] [expr {$fence_bottom + $mouth}] 1
 set east_top [column_height [llength $column_east] $wide_pitch $wide_height]
@@ -204,11 +199,16 @@ set_io_pin_constraint -pin_names [get_ports {axi_* reg_rst_n}] -region top:$x_mi
 set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:*
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2
 
-utl::report [format "floorplan: core %.3f x %.3f um, aspect %.3f, cells %.1f um2, macros %.1f um2, utilization %.1f %%" \
+set summary [format "core %.3f x %.3f um, aspect %.3f\ncells %.1f um2, macros %.1f um2, utilization %.2f %%\n" \
   $core_width $core_height $aspect $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-utl::report [format "floorplan: columns at x %.3f %.3f %.3f %.3f um, channels %.3f %.3f %.3f um" \
+append summary [format "columns at x %.3f %.3f %.3f %.3f um, channels %.3f %.3f %.3f um\n" \
   $x_west $x_fence $x_middle $x_east [expr {$x_fence - $wide_width}] \
   [expr {$x_middle - $x_fence - $fence_width}] [expr {$x_east - $x_middle - $wide_width}]]
+append summary [format "fence banks from y %.3f um, output buffers up to y %.3f um\n" $fence_bottom $east_top]
+utl::report $summary
+set report [open $build/2_floorplan.rpt w]
+puts -nonewline $report $summary
+close $report
 
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def

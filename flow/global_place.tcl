@@ -18,13 +18,19 @@ foreach inst [$block getInsts] {
   }
 }
 set density [expr {min(0.85, max(0.60, $cell_area / $row_area + 0.15))}]
-utl::report [format "global placement: cells fill %.1f %% of the rows, density %.2f" [expr {100 * $cell_area / $row_area}] $density]
+utl::report [format "cells fill %.1f %% of the rows, density %.2f" [expr {100 * $cell_area / $row_area}] $density]
 
 # a first pass that only orders the scan chains
 global_placement -skip_io -density $density
 scan_stitch_chains
 
 global_placement -incremental -timing_driven -routability_driven -density $density
+
+estimate_parasitics -placement
+set report $build/4_global_place.rpt
+tee -file $report -quiet {report_design_area}
+tee -file $report -append -quiet {report_worst_slack -max -digits 1}
+tee -file $report -append -quiet {report_tns -max -digits 1}
 
 write_db $build/4_global_place.odb
 write_def $build/4_global_place.def

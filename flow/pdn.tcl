@@ -30,8 +30,8 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
+tee -file $build/3_pdn.rpt -quiet {check_power_grid -net VDD}
+tee -file $build/3_pdn.rpt -append -quiet {check_power_grid -net VSS}
 
 write_db $build/3_pdn.odb
 write_def $build/3_pdn.def

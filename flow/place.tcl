@@ -1,9 +1,7 @@
 set design_input $::env(FLOW_BUILD)/4_global_place.odb
 source [file dirname [info script]]/common.tcl
 
-# slow corner with 5 % on-chip variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# slow corner, with the derates and uncertainty of the constraints
 estimate_parasitics -placement
 
 repair_design

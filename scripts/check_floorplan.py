@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a floorplan DEF and a placed DEF of cme to the floorplan and scan targets."""
-
 import argparse
 import glob
 import math
@@ -211,9 +209,11 @@ def check_macros(checks, design, masters, runs):
 def check_pins(checks, design):
     lx, ly, ux, uy = design["die"]
     misplaced = []
+    signal_pins = 0
     for name, pin in design["pins"].items():
         if pin["special"] or pin["use"] in ("POWER", "GROUND"):
             continue
+        signal_pins += 1
         for pattern, side, layers in PIN_SIDES:
             if re.match(pattern, name):
                 break
@@ -228,7 +228,7 @@ def check_pins(checks, design):
         if min(distances, key=distances.get) != side or not pin["layers"] <= layers:
             misplaced.append("%s on %s" % (name, "/".join(sorted(pin["layers"]))))
     checks.report("pins", not misplaced, "%d signal pins by prefix on their edge and layer%s"
-                  % (len(design["pins"]), "" if not misplaced else ", wrong: " + ", ".join(misplaced[:4])))
+                  % (signal_pins, "" if not misplaced else ", wrong: " + ", ".join(misplaced[:4])))
 
 
 def check_layers(checks, design, flow_dir):
@@ -318,7 +318,7 @@ def check_chains(checks, design, stitched_required):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Check the floorplan and scan targets of cme on its DEF files.")
     parser.add_argument("floorplan", help="DEF written by the floorplan stage")
     parser.add_argument("placed", nargs="?", help="DEF of a later stage, once the chains are stitched")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
