@@ -35,7 +35,7 @@ STAGE_BEFORE_4_global_place = $(FLOW_BUILD)/3_pdn.odb
 STAGE_BEFORE_5_place = $(FLOW_BUILD)/4_global_place.odb
 FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: all synth floorplan pdn gpl place picture early ci clean FORCE
+.PHONY: all synth floorplan pdn gpl place picture early check-floorplan ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
 
 all: place
@@ -130,16 +130,19 @@ $(eval $(call equivalence,synth,$(FLOW_BUILD)/1_synth.v))
 $(eval $(call equivalence,gpl,$(FLOW_BUILD)/4_global_place.odb))
 $(eval $(call equivalence,place,$(FLOW_BUILD)/5_place.odb))
 
-# constraints and taps before routing
-EARLY_STAGE ?= 5_place
-early: $(FLOW_BUILD)/$(EARLY_STAGE).def
+# checks of a placed stage before routing
+PLACED_STAGE ?= 5_place
+early: $(FLOW_BUILD)/$(PLACED_STAGE).def
 	signoff run signoff/cme.toml --early $<
+
+check-floorplan: $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/$(PLACED_STAGE).def
+	python3 scripts/check_floorplan.py $^
 
 ci:
 	signoff run signoff/cme.toml --only lock,design,bench
 	$(MAKE) gpl
 	$(MAKE) eq-gpl
-	$(MAKE) early EARLY_STAGE=4_global_place
+	$(MAKE) early check-floorplan PLACED_STAGE=4_global_place
 
 clean:
 	rm -rf $(FLOW_BUILD)
