@@ -54,6 +54,12 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# M6 supply straps, which the west and east ports keep clear of
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$flow_dir/../constraints/cme_func.sdc"}]

@@ -179,15 +179,29 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
-# West and east ports sit on M6 above the edge columns, in bus order. They
-# are placed by hand because the pin placer keeps off edges that a macro touches.
+# West and east ports sit on M6 above the edge columns, in bus order, on
+# evenly spaced tracks clear of the M6 straps. They are placed by hand because
+# the pin placer keeps off edges that a macro touches.
+set m6_track_offset 0.016
+set m6_track_pitch 0.064
+set strap_low [expr {$m6_strap_offset - $m6_strap_width / 2 - 0.06}]
+set strap_high [expr {$m6_strap_offset + 1.5 * $m6_strap_width + $m6_strap_spacing + 0.06}]
 proc spread_ports {patterns x low high} {
+  global m6_track_offset m6_track_pitch m6_strap_pitch strap_low strap_high
+  set tracks {}
+  for {set y [expr {$m6_track_offset + ceil(($low - $m6_track_offset) / $m6_track_pitch) * $m6_track_pitch}]} \
+      {$y < $high} {set y [expr {$y + $m6_track_pitch}]} {
+    set phase [expr {fmod($y, $m6_strap_pitch)}]
+    if {$phase < $strap_low || $phase > $strap_high} {
+      lappend tracks $y
+    }
+  }
   set ports [lsort -dictionary [lmap port [get_ports $patterns] {get_property $port name}]]
-  set step [expr {($high - $low) / [llength $ports]}]
-  set y [expr {$low + $step / 2}]
+  set step [expr {double([llength $tracks]) / [llength $ports]}]
+  set index [expr {$step / 2}]
   foreach port $ports {
-    place_pin -pin_name $port -layer M6 -location [list $x $y] -force_to_die_boundary
-    set y [expr {$y + $step}]
+    place_pin -pin_name $port -layer M6 -location [list $x [lindex $tracks [expr {int($index)}]]] -force_to_die_boundary
+    set index [expr {$index + $step}]
   }
 }
 spread_ports {core_clk rd_*} 0 0 $core_height
