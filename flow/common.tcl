@@ -43,8 +43,14 @@ if {[file extension $design_input] eq ".odb"} {
 
 # parasitics
 source $platform/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# They carry supplies only, so their capacitance stays negligible.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Clock wires are estimated as M5, because the platform's clock value is
+# several times the resistance of the layers that the tree uses.
 set_wire_rc -clock -layer M5
 
 # signals stay on M2 to M7, so M8 and M9 carry only the grid

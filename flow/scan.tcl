@@ -109,8 +109,8 @@ proc split_by_sizes {items sizes} {
   return $parts
 }
 
-# chains by location: four columns of four regions, each walked in rows
-# that alternate direction, so every chain stays short and local
+# chains by location: four columns of four regions, each walked in 10 um
+# bands that alternate direction, so every chain stays short and local
 proc scan_stitch_chains {} {
   global scan_chains
   set block [ord::get_db_block]
@@ -135,7 +135,7 @@ proc scan_stitch_chains {} {
   }
   set by_x [lsort -integer -index 0 $flops]
 
-  set row_height [expr {10 * [$block getDbUnitsPerMicron]}]
+  set band_height [expr {10 * [$block getDbUnitsPerMicron]}]
   set chains {}
   set column 0
   foreach column_flops [split_by_sizes $by_x $column_sizes] {
@@ -145,7 +145,7 @@ proc scan_stitch_chains {} {
       set keyed {}
       foreach flop $region {
         lassign $flop x y inst
-        set band [expr {$y / $row_height}]
+        set band [expr {$y / $band_height}]
         lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
       }
       set ordered {}
