@@ -1,0 +1,509 @@
+module cme_reader
+  import cme_pkg::*;
+#(
+  parameter int RUNS = 8
+) (
+  input  logic clk,
+  input  logic clk_free,
+  input  logic rst,
+  input  logic power_rst,
+  input  logic scan_en,
+  input  logic merge_start,
+  input  logic score_start,
+  input  logic [3:0] job_runs,
+  input  logic [RUNS-1:0][47:0] run_fence_addr,
+  input  logic [RUNS-1:0][47:0] run_block_addr,
+  input  logic [RUNS-1:0][8:0] run_blocks,
+  input  logic [47:0] cand_addr,
+  input  logic [47:0] next_addr,
+  input  logic [6:0] cand_count,
+  input  logic [6:0] next_count,
+  output logic rd_req_valid,
+  input  logic rd_req_ready,
+  output logic [63:0] rd_req_data,
+  input  logic rd_ret_valid,
+  output logic rd_ret_ready,
+  input  logic [255:0] rd_ret_data,
+  input  logic [7:0] rd_ret_tag,
+  output logic [255:0] return_data,
+  output logic fence_valid,
+  output logic [2:0] fence_run,
+  input  logic [RUNS-1:0] fence_ready,
+  input  logic fetch_valid,
+  input  logic [2:0] fetch_run,
+  input  logic [7:0] fetch_block,
+  output logic [RUNS-1:0][2:0] fetch_space,
+  output logic [RUNS-1:0] data_valid,
+  input  logic [RUNS-1:0] data_ready,
+  input  logic [RUNS-1:0] slot_free,
+  output logic table_valid,
+  output logic table_select,
+  output logic count_stale,
+  output logic count_excess,
+  output logic busy
+);
+
+  localparam int STREAMS = 18;
+  localparam int SLOTS = 64;
+  localparam int REQUEST_BEATS = 16;
+
+  // epoch, reset only by the power-up reset
+  logic [2:0] epoch;
+  logic rst_seen;
+
+  always_ff @(posedge clk) begin
+    rst_seen <= rst;
+    if (power_rst) begin
+      epoch <= '0;
+    end else if (rst && !rst_seen || merge_start || score_start) begin
+      epoch <= epoch + 3'd1;
+    end
+  end
+
+  // drain window
+  logic [10:0] drain_count;
+  logic drain;
+
+  assign drain = drain_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_count <= 11'(DRAIN_CYCLES);
+    end else if (drain) begin
+      drain_count <= drain_count - 11'd1;
+    end
+  end
+
+  // return stage, two entries behind the port
+  logic [1:0] entry_valid;
+  logic [1:0][7:0] entry_tag;
+  logic [1:0][255:0] entry_data;
+  logic entry_write;
+  logic entry_read;
+  logic accept;
+
+  assign accept = rd_ret_valid && rd_ret_ready;
+
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+    logic [7:0] stored_tag;
+    logic [255:0] stored_data;
+
+    assign entry_load = rd_ret_ready && entry_write == 1'(index);
+
+    cme_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load || rst),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_load) begin
+        stored_tag <= rd_ret_tag;
+        stored_data <= rd_ret_data;
+      end
+    end
+
+    assign entry_tag[index] = stored_tag;
+    assign entry_data[index] = stored_data;
+  end
+
+  // return checks and routing
+  logic [STREAMS-1:0][6:0] outstanding;
+  logic head_valid;
+  logic [7:0] head_tag;
+  logic [4:0] stream;
+  logic [2:0] run;
+  logic is_data;
+  logic is_fence;
+  logic is_table;
+  logic stream_open;
+  logic good;
+  logic pop;
+
+  assign head_valid = entry_valid[entry_read];
+  assign head_tag = entry_tag[entry_read];
+  assign return_data = entry_data[entry_read];
+  assign stream = head_tag[4:0];
+  assign run = stream[2:0];
+  assign is_data = stream < 5'(RUNS);
+  assign is_fence = stream >= STREAM_FENCE_BASE && stream < STREAM_FENCE_BASE + 5'(RUNS);
+  assign is_table = stream == STREAM_CANDIDATE_TABLE || stream == STREAM_NEXT_TABLE;
+  assign stream_open = (is_data || is_fence || is_table) && outstanding[stream] != '0;
+
+  assign count_stale = head_valid && head_tag[7:5] != epoch;
+  assign count_excess = head_valid && head_tag[7:5] == epoch && !stream_open;
+  assign good = head_valid && head_tag[7:5] == epoch && stream_open;
+
+  assign fence_run = run;
+  assign fence_valid = good && is_fence && fence_ready[run];
+  assign table_valid = good && is_table;
+  assign table_select = stream[0];
+
+  always_comb begin
+    for (int index = 0; index < RUNS; index++) begin
+      data_valid[index] = good && is_data && run == 3'(index) && data_ready[index];
+    end
+  end
+
+  assign pop = count_stale || count_excess || fence_valid || table_valid || (|data_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      entry_write <= 1'b0;
+      entry_read <= 1'b0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (accept && entry_write == 1'(index)) begin
+          entry_valid[index] <= 1'b1;
+        end else if (pop && entry_read == 1'(index)) begin
+          entry_valid[index] <= 1'b0;
+        end
+      end
+      if (accept) begin
+        entry_write <= !entry_write;
+      end
+      if (pop) begin
+        entry_read <= !entry_read;
+      end
+    end
+  end
+
+  // request pipeline: select, add the low address bits, add the carry and present
+  logic a_valid;
+  logic [4:0] a_stream;
+  logic [3:0] a_beats;
+  logic [47:0] a_base;
+  logic [19:0] a_offset;
+  logic b_valid;
+  logic [4:0] b_stream;
+  logic [3:0] b_beats;
+  logic [20:0] b_low;
+  logic [27:0] b_high;
+  logic out_pending;
+  logic req_ready_q;
+  logic out_ack;
+  logic out_load;
+  logic b_load;
+  logic a_load;
+  logic select_open;
+
+  assign out_ack = out_pending && !rd_req_valid && req_ready_q;
+  assign out_load = b_valid && (!out_pending || out_ack);
+  assign b_load = a_valid && (!b_valid || out_load);
+  assign select_open = !drain && (!a_valid || b_load);
+
+  // job phases
+  logic fence_active;
+  logic [5:0] fence_beat;
+  logic [2:0] fence_index;
+  logic table_active;
+  logic table_which;
+  logic [6:0] table_index;
+
+  // fetch queues and credits
+  logic [RUNS-1:0][3:0][7:0] queue_block;
+  logic [RUNS-1:0][2:0] queue_count;
+  logic [RUNS-1:0][1:0] queue_head;
+  logic [RUNS-1:0][2:0] request_part;
+  logic [RUNS-1:0][6:0] credits;
+  logic [2:0] grant_last;
+
+  always_comb begin
+    for (int index = 0; index < RUNS; index++) begin
+      fetch_space[index] = 3'd4 - queue_count[index];
+    end
+  end
+
+  // fence walk over beat k of every run in turn
+  logic [RUNS-1:0][6:0] fence_beats;
+  logic fence_present;
+  logic fence_more;
+  logic fence_round_end;
+
+  always_comb begin
+    fence_more = 1'b0;
+    for (int index = 0; index < RUNS; index++) begin
+      fence_beats[index] = 7'((10'(run_blocks[index]) + 10'd3) >> 2);
+      if (4'(index) < job_runs && fence_beats[index] > 7'(fence_beat) + 7'd1) begin
+        fence_more = 1'b1;
+      end
+    end
+  end
+
+  assign fence_present = 4'(fence_index) < job_runs && 7'(fence_beat) < fence_beats[fence_index];
+  assign fence_round_end = 4'(fence_index) + 4'd1 >= job_runs;
+
+  // key tables in requests of up to 16 beats
+  logic [6:0] table_count;
+  logic [6:0] table_left;
+  logic table_tail;
+
+  assign table_count = table_which ? next_count : cand_count;
+  assign table_left = table_count - table_index;
+  assign table_tail = table_left <= 7'(REQUEST_BEATS);
+
+  // block requests, round robin over runs with a queued block and room for a request
+  logic [RUNS-1:0] block_eligible;
+  logic block_any;
+  logic [2:0] block_run;
+
+  always_comb begin
+    for (int index = 0; index < RUNS; index++) begin
+      block_eligible[index] = queue_count[index] != '0 && credits[index] >= 7'(REQUEST_BEATS);
+    end
+  end
+
+  always_comb begin
+    block_any = 1'b0;
+    block_run = '0;
+    for (int step = 1; step <= RUNS; step++) begin
+      logic [2:0] candidate;
+      candidate = 3'((32'(grant_last) + step) % RUNS);
+      if (!block_any && block_eligible[candidate]) begin
+        block_any = 1'b1;
+        block_run = candidate;
+      end
+    end
+  end
+
+  // selection
+  logic select_fence;
+  logic select_table;
+  logic select_block;
+  logic [4:0] select_stream;
+  logic [3:0] select_beats;
+  logic [47:0] select_base;
+  logic [19:0] select_offset;
+
+  assign select_fence = select_open && fence_active && fence_present;
+  assign select_table = select_open && !fence_active && table_active;
+  assign select_block = select_open && !fence_active && !table_active && block_any;
+  assign a_load = select_fence || select_table || select_block;
+
+  always_comb begin
+    select_stream = 5'(block_run);
+    select_beats = 4'(REQUEST_BEATS - 1);
+    select_base = run_block_addr[block_run];
+    select_offset = {queue_block[block_run][queue_head[block_run]], request_part[block_run], 9'd0};
+    if (fence_active) begin
+      select_stream = STREAM_FENCE_BASE + 5'(fence_index);
+      select_beats = 4'd0;
+      select_base = run_fence_addr[fence_index];
+      select_offset = {9'd0, fence_beat, 5'd0};
+    end else if (table_active) begin
+      select_stream = table_which ? STREAM_NEXT_TABLE : STREAM_CANDIDATE_TABLE;
+      select_beats = table_tail ? 4'(table_left - 7'd1) : 4'(REQUEST_BEATS - 1);
+      select_base = table_which ? next_addr : cand_addr;
+      select_offset = {8'd0, table_index, 5'd0};
+    end
+  end
+
+  // phase control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_active <= 1'b0;
+      fence_beat <= '0;
+      fence_index <= '0;
+      table_active <= 1'b0;
+      table_which <= 1'b0;
+      table_index <= '0;
+    end else if (merge_start) begin
+      fence_active <= 1'b1;
+      fence_beat <= '0;
+      fence_index <= '0;
+    end else if (score_start) begin
+      table_active <= 1'b1;
+      table_which <= 1'b0;
+      table_index <= '0;
+    end else begin
+      if (select_open && fence_active) begin
+        if (fence_round_end) begin
+          fence_index <= '0;
+          fence_beat <= fence_beat + 6'd1;
+          fence_active <= fence_more;
+        end else begin
+          fence_index <= fence_index + 3'd1;
+        end
+      end
+      if (select_table) begin
+        if (!table_tail) begin
+          table_index <= table_index + 7'(REQUEST_BEATS);
+        end else if (!table_which && next_count != '0) begin
+          table_which <= 1'b1;
+          table_index <= '0;
+        end else begin
+          table_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // fetch queues and credits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      queue_head <= '0;
+      request_part <= '0;
+      grant_last <= 3'(RUNS - 1);
+      for (int index = 0; index < RUNS; index++) begin
+        credits[index] <= 7'(SLOTS);
+      end
+    end else begin
+      for (int index = 0; index < RUNS; index++) begin
+        logic take;
+        logic push;
+        logic finish;
+        take = select_block && block_run == 3'(index);
+        push = fetch_valid && fetch_run == 3'(index);
+        finish = take && request_part[index] == 3'd7;
+        if (push) begin
+          queue_block[index][queue_head[index] + queue_count[index][1:0]] <= fetch_block;
+        end
+        queue_count[index] <= queue_count[index] + 3'(push) - 3'(finish);
+        if (finish) begin
+          queue_head[index] <= queue_head[index] + 2'd1;
+        end
+        if (take) begin
+          request_part[index] <= request_part[index] + 3'd1;
+        end
+        credits[index] <= credits[index] - (take ? 7'(REQUEST_BEATS) : 7'd0) + 7'(slot_free[index]);
+      end
+      if (select_block) begin
+        grant_last <= block_run;
+      end
+    end
+  end
+
+  // stage a
+  logic a_clk;
+
+  cme_clock_gate u_a_gate (
+    .clk(clk),
+    .enable(a_load || rst),
+    .scan_en(scan_en),
+    .gated_clk(a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    if (a_load) begin
+      a_stream <= select_stream;
+      a_beats <= select_beats;
+      a_base <= select_base;
+      a_offset <= select_offset;
+    end
+  end
+
+  // stage b
+  logic b_clk;
+
+  cme_clock_gate u_b_gate (
+    .clk(clk),
+    .enable(b_load || rst),
+    .scan_en(scan_en),
+    .gated_clk(b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    if (b_load) begin
+      b_stream <= a_stream;
+      b_beats <= a_beats;
+      b_low <= 21'(a_base[19:0]) + 21'(a_offset);
+      b_high <= a_base[47:20];
+    end
+  end
+
+  // request port
+  logic out_clk;
+
+  cme_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load || rst),
+    .scan_en(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      rd_req_data <= '0;
+    end else if (out_load) begin
+      rd_req_data <= {epoch, b_stream, b_beats, 4'd0, b_high + 28'(b_low[20]), b_low[19:0]};
+    end
+  end
+
+  // the port ready is registered, so a request is offered for one cycle and
+  // offered again only after the following cycle shows it was not taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+      out_pending <= 1'b0;
+      rd_req_valid <= 1'b0;
+      req_ready_q <= 1'b0;
+    end else begin
+      req_ready_q <= rd_req_ready;
+      if (a_load) begin
+        a_valid <= 1'b1;
+      end else if (b_load) begin
+        a_valid <= 1'b0;
+      end
+      if (b_load) begin
+        b_valid <= 1'b1;
+      end else if (out_load) begin
+        b_valid <= 1'b0;
+      end
+      if (out_load) begin
+        out_pending <= 1'b1;
+        rd_req_valid <= 1'b1;
+      end else if (out_ack) begin
+        out_pending <= 1'b0;
+        rd_req_valid <= 1'b0;
+      end else begin
+        rd_req_valid <= out_pending && !rd_req_valid;
+      end
+    end
+  end
+
+  // beats outstanding per stream
+  logic [4:0] out_stream;
+  logic [4:0] out_beats;
+
+  assign out_stream = rd_req_data[60:56];
+  assign out_beats = 5'(rd_req_data[55:52]) + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding <= '0;
+    end else begin
+      for (int index = 0; index < STREAMS; index++) begin
+        outstanding[index] <= outstanding[index]
+                              + ((out_ack && out_stream == 5'(index)) ? 7'(out_beats) : 7'd0)
+                              - 7'(good && pop && stream == 5'(index));
+      end
+    end
+  end
+
+  // return ready, on the free clock because it opens the engine clock
+  logic ret_seen;
+  logic want;
+  logic [1:0] room_count;
+
+  assign want = drain || out_pending || a_valid || b_valid || (|outstanding);
+  assign room_count = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(pop) + 2'(rd_ret_ready);
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      ret_seen <= 1'b0;
+      rd_ret_ready <= 1'b0;
+    end else begin
+      ret_seen <= rd_ret_valid;
+      rd_ret_ready <= (want || ret_seen) && room_count <= 2'd1;
+    end
+  end
+
+  assign busy = want || (|entry_valid) || fence_active || table_active || (|queue_count);
+
+endmodule
