@@ -28,6 +28,9 @@ package cme_pkg;
   // depth of every leaf input queue of the merge tree, and the credits a run starts with
   localparam int LEAF_CREDITS = 4;
 
+  // depth of the packer input queue, and the credits the merge tree root starts with
+  localparam int ROOT_CREDITS = 4;
+
   localparam int DRAIN_CYCLES = 1024;
 
 endpackage
