@@ -9,6 +9,7 @@ module cme_gate #(
   input  logic job_bottom,
   input  logic [RUNS-1:0][8:0] run_blocks,
   input  logic [RUNS-1:0][63:0] run_last,
+  input  logic fence_offer,
   input  logic fence_valid,
   input  logic [2:0] fence_run,
   input  logic [255:0] fence_data,
@@ -22,7 +23,7 @@ module cme_gate #(
   output logic order_last,
   output logic [7:0] order_block,
   output logic [63:0] order_fence,
-  input  logic [RUNS-1:0][3:0] order_space,
+  input  logic [RUNS-1:0][2:0] order_space,
   output logic count_fetched,
   output logic busy
 );
@@ -39,17 +40,24 @@ module cme_gate #(
   logic [RUNS-1:0][63:0] current;
   logic [RUNS-1:0][63:0] bank_read_data;
   logic [RUNS-1:0][8:0] walk_block;
+  logic [RUNS-1:0][8:0] walk_left;
   logic [RUNS-1:0][2:0] in_flight;
   logic [RUNS-1:0] eligible;
+  logic [RUNS-1:0] hungry;
+  logic [RUNS-1:0] contender;
+  logic [RUNS-1:0] after_previous;
+  logic [RUNS-1:0] first_pick;
+  logic [RUNS-1:0] launch_grant;
+  logic [RUNS-1:0] walk_final;
 
   // decision pipeline
   logic launch;
   logic [2:0] launch_run;
-  logic launch_last;
   logic p1_valid;
   logic [2:0] p1_run;
   logic [7:0] p1_block;
   logic p1_last;
+  logic p1_forward;
   logic p2_valid;
   logic [2:0] p2_run;
   logic [7:0] p2_block;
@@ -63,10 +71,9 @@ module cme_gate #(
   logic p3_pass;
   logic [63:0] p3_fence;
 
-  assign launch_last = walk_block[launch_run] + 9'd1 == run_blocks[launch_run];
-
   for (genvar r = 0; r < RUNS; r++) begin : g_bank
     logic accept;
+    logic take;
     logic [6:0] beat_count;
     logic [6:0] beats;
     logic [7:0] store_address;
@@ -79,24 +86,26 @@ module cme_gate #(
 
     assign run_active[r] = 4'(r) < job_runs;
     assign accept = fence_valid && fence_run == 3'(r);
+    assign take = fence_offer && fence_run == 3'(r) && store_left[r] == 2'd0;
     assign beats = 7'((10'(run_blocks[r]) + 10'd3) >> 2);
     assign fence_ready[r] = store_left[r] == 2'd0;
     assign loaded[r] = !run_active[r] || (beat_count == beats && store_left[r] == 2'd0);
-    assign walk_read = launch && launch_run == 3'(r) && !launch_last;
+    assign walk_read = launch_grant[r] && !walk_final[r];
 
-    // a beat writes entry 0 at once and the other three from the holding register
+    // a beat writes entry 0 at once and the other three from the holding
+    // register; the multiplexers select on registered state only
     assign bank_enable = accept || store_left[r] != 2'd0 || walk_read;
     assign bank_write = accept || store_left[r] != 2'd0;
     always_comb begin
-      if (accept) begin
-        bank_address = {beat_count[5:0], 2'd0};
-        bank_write_data = fence_data[63:0];
-      end else if (store_left[r] != 2'd0) begin
+      if (store_left[r] != 2'd0) begin
         bank_address = store_address;
         bank_write_data = hold[63:0];
-      end else begin
+      end else if (walking) begin
         bank_address = 8'(walk_block[r] + 9'd1);
         bank_write_data = hold[63:0];
+      end else begin
+        bank_address = {beat_count[5:0], 2'd0};
+        bank_write_data = fence_data[63:0];
       end
     end
 
@@ -130,10 +139,12 @@ module cme_gate #(
       end
     end
 
+    // the holding register takes every beat offered to an idle bank, before
+    // the reader has checked it, so that the check drives no wide load enable
     logic hold_load;
     logic hold_clk;
 
-    assign hold_load = accept || store_left[r] != 2'd0;
+    assign hold_load = take || store_left[r] != 2'd0;
 
     cme_clock_gate u_hold_gate (
       .clk(clk),
@@ -143,9 +154,9 @@ module cme_gate #(
     );
 
     always_ff @(posedge hold_clk) begin
-      if (accept) begin
+      if (store_left[r] == 2'd0) begin
         hold <= fence_data[255:64];
-      end else if (hold_load) begin
+      end else begin
         hold <= {64'd0, hold[191:64]};
       end
     end
@@ -169,9 +180,7 @@ module cme_gate #(
     );
 
     always_ff @(posedge low_clk) begin
-      if (first) begin
-        low_stored <= fence_data[63:0];
-      end
+      low_stored <= fence_data[63:0];
     end
 
     assign low[r] = low_stored;
@@ -184,17 +193,17 @@ module cme_gate #(
     );
 
     always_ff @(posedge current_clk) begin
-      if (first) begin
-        current_stored <= fence_data[63:0];
-      end else if (advance) begin
+      if (walking) begin
         current_stored <= p2_high;
+      end else begin
+        current_stored <= fence_data[63:0];
       end
     end
 
     assign current[r] = current_stored;
 
-    assign eligible[r] = walking && run_active[r] && walk_block[r] != run_blocks[r]
-                         && fetch_space[r] > in_flight[r] && 4'(order_space[r]) > 4'(in_flight[r]);
+    assign eligible[r] = walking && walk_left[r] != '0
+                         && fetch_space[r] > in_flight[r] && order_space[r] > in_flight[r];
   end
 
   assign all_loaded = &loaded;
@@ -202,35 +211,26 @@ module cme_gate #(
   always_comb begin
     all_walked = 1'b1;
     for (int r = 0; r < RUNS; r++) begin
-      if (run_active[r] && walk_block[r] != run_blocks[r]) begin
+      if (walk_left[r] != '0) begin
         all_walked = 1'b0;
       end
     end
   end
 
-  // round robin over runs, one launch a cycle; runs with at most one decision
-  // queued go first, so that a run whose markers are being taken is not held
-  // back behind runs whose queues are still filling
-  logic [2:0] launch_previous;
-  logic [RUNS-1:0] hungry;
-  logic [RUNS-1:0] contender;
+  // round robin over runs, one launch a cycle; runs that had at most one
+  // decision queued in the previous cycle go first, so that a run whose
+  // markers are being taken is not held back behind runs that are still filling
+  assign contender = (|(eligible & hungry)) ? eligible & hungry : eligible;
+  assign first_pick = (|(contender & after_previous)) ? contender & after_previous : contender;
+  assign launch_grant = first_pick & (~first_pick + 1'b1);
+  assign launch = |contender;
 
   always_comb begin
-    for (int r = 0; r < RUNS; r++) begin
-      hungry[r] = eligible[r] && 5'(order_space[r]) >= 5'(in_flight[r]) + 5'd7;
-    end
-    contender = (|hungry) ? hungry : eligible;
-  end
-
-  always_comb begin
-    launch = 1'b0;
     launch_run = '0;
-    for (int step = 1; step <= RUNS; step++) begin
-      logic [2:0] candidate;
-      candidate = 3'((32'(launch_previous) + step) % RUNS);
-      if (!launch && contender[candidate]) begin
-        launch = 1'b1;
-        launch_run = candidate;
+    for (int r = 0; r < RUNS; r++) begin
+      walk_final[r] = walk_left[r] == 9'd1;
+      if (launch_grant[r]) begin
+        launch_run = 3'(r);
       end
     end
   end
@@ -240,9 +240,12 @@ module cme_gate #(
       active <= 1'b0;
       walking <= 1'b0;
       walk_block <= '0;
+      walk_left <= '0;
       in_flight <= '0;
-      launch_previous <= 3'(RUNS - 1);
+      hungry <= '0;
+      after_previous <= '1;
       p1_valid <= 1'b0;
+      p1_forward <= 1'b0;
       p2_valid <= 1'b0;
       p3_valid <= 1'b0;
     end else begin
@@ -250,6 +253,9 @@ module cme_gate #(
         active <= 1'b1;
         walking <= 1'b0;
         walk_block <= '0;
+        for (int r = 0; r < RUNS; r++) begin
+          walk_left[r] <= run_active[r] ? run_blocks[r] : 9'd0;
+        end
       end else if (active && !walking && all_loaded) begin
         walking <= 1'b1;
       end else if (walking && all_walked && !(|in_flight)) begin
@@ -258,14 +264,19 @@ module cme_gate #(
       end
 
       for (int r = 0; r < RUNS; r++) begin
-        in_flight[r] <= in_flight[r] + 3'(launch && launch_run == 3'(r)) - 3'(p3_valid && p3_run == 3'(r));
+        in_flight[r] <= in_flight[r] + 3'(launch_grant[r]) - 3'(p3_valid && p3_run == 3'(r));
+        hungry[r] <= 4'(order_space[r]) >= 4'(in_flight[r]) + 4'd3;
+        if (launch_grant[r]) begin
+          walk_block[r] <= walk_block[r] + 9'd1;
+          walk_left[r] <= walk_left[r] - 9'd1;
+        end
       end
       if (launch) begin
-        walk_block[launch_run] <= walk_block[launch_run] + 9'd1;
-        launch_previous <= launch_run;
+        after_previous <= ~(launch_grant | (launch_grant - 1'b1));
       end
 
       p1_valid <= launch;
+      p1_forward <= p1_valid && |(launch_grant & (RUNS'(1) << p1_run));
       p2_valid <= p1_valid;
       p3_valid <= p2_valid;
     end
@@ -277,8 +288,13 @@ module cme_gate #(
   always_ff @(posedge clk) begin
     if (launch) begin
       p1_run <= launch_run;
-      p1_block <= walk_block[launch_run][7:0];
-      p1_last <= launch_last;
+      p1_block <= '0;
+      for (int r = 0; r < RUNS; r++) begin
+        if (launch_grant[r]) begin
+          p1_block <= walk_block[r][7:0];
+        end
+      end
+      p1_last <= |(launch_grant & walk_final);
     end
   end
 
@@ -294,7 +310,7 @@ module cme_gate #(
       p2_run <= p1_run;
       p2_block <= p1_block;
       p2_last <= p1_last;
-      p2_low <= (p2_valid && p2_run == p1_run) ? p2_high : current[p1_run];
+      p2_low <= p1_forward ? p2_high : current[p1_run];
       p2_high <= p1_last ? run_last[p1_run] : bank_read_data[p1_run];
     end
   end

@@ -2,6 +2,7 @@ module cme_prefetch_pair (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
+  input  logic [1:0] write_offer,
   input  logic [1:0] write_valid,
   input  logic [255:0] write_data,
   output logic [1:0] write_ready,
@@ -72,6 +73,7 @@ module cme_prefetch_pair (
   logic write_macro;
   logic write_direct;
   logic write_hold;
+  logic hold_take;
 
   assign hold_drain = hold_valid && !(read_any && read_macro == hold_macro);
 
@@ -83,11 +85,14 @@ module cme_prefetch_pair (
     end
   end
 
+  // run and slot follow the beat on offer, whether or not the reader has
+  // cleared it yet, so only the macro enables and the pointers wait for it
   assign write_any = |write_valid;
-  assign write_run = write_valid[1];
+  assign write_run = write_offer[1];
   assign write_macro = write_pointer[write_run][0];
   assign write_direct = write_any && direct_ok[write_run];
   assign write_hold = write_any && !direct_ok[write_run];
+  assign hold_take = (|write_offer) && !direct_ok[write_run] && (!hold_valid || hold_drain);
 
   // macro ports
   logic [1:0] macro_enable;
@@ -170,15 +175,13 @@ module cme_prefetch_pair (
 
   cme_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(write_hold || rst),
+    .enable(hold_take || rst),
     .scan_en(scan_en),
     .gated_clk(hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    if (write_hold) begin
-      hold_data <= write_data;
-    end
+    hold_data <= write_data;
   end
 
   // read capture

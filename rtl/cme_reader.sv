@@ -26,6 +26,7 @@ module cme_reader
   input  logic [255:0] rd_ret_data,
   input  logic [7:0] rd_ret_tag,
   output logic [255:0] return_data,
+  output logic fence_offer,
   output logic fence_valid,
   output logic [2:0] fence_run,
   input  logic [RUNS-1:0] fence_ready,
@@ -33,6 +34,7 @@ module cme_reader
   input  logic [2:0] fetch_run,
   input  logic [7:0] fetch_block,
   output logic [RUNS-1:0][2:0] fetch_space,
+  output logic [RUNS-1:0] data_offer,
   output logic [RUNS-1:0] data_valid,
   input  logic [RUNS-1:0] data_ready,
   input  logic [RUNS-1:0] slot_free,
@@ -112,6 +114,9 @@ module cme_reader
 
   // return checks and routing
   logic [STREAMS-1:0][6:0] outstanding;
+  logic [STREAMS-1:0][6:0] outstanding_next;
+  logic [STREAMS-1:0] open_stream;
+  logic [31:0] open_lookup;
   logic head_valid;
   logic [7:0] head_tag;
   logic [4:0] stream;
@@ -127,24 +132,27 @@ module cme_reader
   assign head_tag = entry_tag[entry_read];
   assign return_data = entry_data[entry_read];
   assign stream = head_tag[4:0];
+  assign open_lookup = 32'(open_stream);
   assign run = stream[2:0];
   assign is_data = stream < 5'(RUNS);
   assign is_fence = stream >= STREAM_FENCE_BASE && stream < STREAM_FENCE_BASE + 5'(RUNS);
   assign is_table = stream == STREAM_CANDIDATE_TABLE || stream == STREAM_NEXT_TABLE;
-  assign stream_open = (is_data || is_fence || is_table) && outstanding[stream] != '0;
+  assign stream_open = (is_data || is_fence || is_table) && open_lookup[stream];
 
   assign count_stale = head_valid && head_tag[7:5] != epoch;
   assign count_excess = head_valid && head_tag[7:5] == epoch && !stream_open;
   assign good = head_valid && head_tag[7:5] == epoch && stream_open;
 
   assign fence_run = run;
+  assign fence_offer = head_valid && is_fence;
   assign fence_valid = good && is_fence && fence_ready[run];
   assign table_valid = good && is_table;
   assign table_select = stream[0];
 
   always_comb begin
     for (int index = 0; index < RUNS; index++) begin
-      data_valid[index] = good && is_data && run == 3'(index) && data_ready[index];
+      data_offer[index] = head_valid && is_data && run == 3'(index);
+      data_valid[index] = good && data_offer[index] && data_ready[index];
     end
   end
 
@@ -210,7 +218,7 @@ module cme_reader
   logic [RUNS-1:0][1:0] queue_head;
   logic [RUNS-1:0][2:0] request_part;
   logic [RUNS-1:0][6:0] credits;
-  logic [2:0] grant_last;
+  logic [RUNS-1:0] block_after;
 
   always_comb begin
     for (int index = 0; index < RUNS; index++) begin
@@ -219,22 +227,26 @@ module cme_reader
   end
 
   // fence walk over beat k of every run in turn
-  logic [RUNS-1:0][6:0] fence_beats;
+  // beat k of a run exists when 4k is below its block count
   logic fence_present;
   logic fence_more;
   logic fence_round_end;
+  logic [8:0] fence_entry;
+  logic [8:0] fence_entry_next;
+
+  assign fence_entry = {1'b0, fence_beat, 2'd0};
+  assign fence_entry_next = fence_entry + 9'd4;
 
   always_comb begin
     fence_more = 1'b0;
     for (int index = 0; index < RUNS; index++) begin
-      fence_beats[index] = 7'((10'(run_blocks[index]) + 10'd3) >> 2);
-      if (4'(index) < job_runs && fence_beats[index] > 7'(fence_beat) + 7'd1) begin
+      if (4'(index) < job_runs && fence_entry_next < run_blocks[index]) begin
         fence_more = 1'b1;
       end
     end
   end
 
-  assign fence_present = 4'(fence_index) < job_runs && 7'(fence_beat) < fence_beats[fence_index];
+  assign fence_present = 4'(fence_index) < job_runs && fence_entry < run_blocks[fence_index];
   assign fence_round_end = 4'(fence_index) + 4'd1 >= job_runs;
 
   // key tables in requests of up to 16 beats
@@ -250,6 +262,8 @@ module cme_reader
   logic [RUNS-1:0] block_eligible;
   logic block_any;
   logic [2:0] block_run;
+  logic [RUNS-1:0] block_pick;
+  logic [RUNS-1:0] block_grant;
 
   always_comb begin
     for (int index = 0; index < RUNS; index++) begin
@@ -257,15 +271,15 @@ module cme_reader
     end
   end
 
+  assign block_pick = (|(block_eligible & block_after)) ? block_eligible & block_after : block_eligible;
+  assign block_grant = block_pick & (~block_pick + 1'b1);
+  assign block_any = |block_eligible;
+
   always_comb begin
-    block_any = 1'b0;
     block_run = '0;
-    for (int step = 1; step <= RUNS; step++) begin
-      logic [2:0] candidate;
-      candidate = 3'((32'(grant_last) + step) % RUNS);
-      if (!block_any && block_eligible[candidate]) begin
-        block_any = 1'b1;
-        block_run = candidate;
+    for (int index = 0; index < RUNS; index++) begin
+      if (block_grant[index]) begin
+        block_run = 3'(index);
       end
     end
   end
@@ -287,8 +301,14 @@ module cme_reader
   always_comb begin
     select_stream = 5'(block_run);
     select_beats = 4'(REQUEST_BEATS - 1);
-    select_base = run_block_addr[block_run];
-    select_offset = {queue_block[block_run][queue_head[block_run]], request_part[block_run], 9'd0};
+    select_base = '0;
+    select_offset = '0;
+    for (int index = 0; index < RUNS; index++) begin
+      if (block_grant[index]) begin
+        select_base = run_block_addr[index];
+        select_offset = {queue_block[index][queue_head[index]], request_part[index], 9'd0};
+      end
+    end
     if (fence_active) begin
       select_stream = STREAM_FENCE_BASE + 5'(fence_index);
       select_beats = 4'd0;
@@ -348,7 +368,7 @@ module cme_reader
       queue_count <= '0;
       queue_head <= '0;
       request_part <= '0;
-      grant_last <= 3'(RUNS - 1);
+      block_after <= '1;
       for (int index = 0; index < RUNS; index++) begin
         credits[index] <= 7'(SLOTS);
       end
@@ -357,7 +377,7 @@ module cme_reader
         logic take;
         logic push;
         logic finish;
-        take = select_block && block_run == 3'(index);
+        take = select_block && block_grant[index];
         push = fetch_valid && fetch_run == 3'(index);
         finish = take && request_part[index] == 3'd7;
         if (push) begin
@@ -373,7 +393,7 @@ module cme_reader
         credits[index] <= credits[index] - (take ? 7'(REQUEST_BEATS) : 7'd0) + 7'(slot_free[index]);
       end
       if (select_block) begin
-        grant_last <= block_run;
+        block_after <= ~(block_grant | (block_grant - 1'b1));
       end
     end
   end
@@ -474,14 +494,23 @@ module cme_reader
   assign out_stream = rd_req_data[60:56];
   assign out_beats = 5'(rd_req_data[55:52]) + 5'd1;
 
+  // the zero test of every count is kept in a register, off the return path
+  always_comb begin
+    for (int index = 0; index < STREAMS; index++) begin
+      outstanding_next[index] = outstanding[index]
+                                + ((out_ack && out_stream == 5'(index)) ? 7'(out_beats) : 7'd0)
+                                - 7'(good && pop && stream == 5'(index));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
+      open_stream <= '0;
     end else begin
+      outstanding <= outstanding_next;
       for (int index = 0; index < STREAMS; index++) begin
-        outstanding[index] <= outstanding[index]
-                              + ((out_ack && out_stream == 5'(index)) ? 7'(out_beats) : 7'd0)
-                              - 7'(good && pop && stream == 5'(index));
+        open_stream[index] <= outstanding_next[index] != '0;
       end
     end
   end
@@ -491,7 +520,7 @@ module cme_reader
   logic want;
   logic [1:0] room_count;
 
-  assign want = drain || out_pending || a_valid || b_valid || (|outstanding);
+  assign want = drain || out_pending || a_valid || b_valid || (|open_stream);
   assign room_count = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(pop) + 2'(rd_ret_ready);
 
   always_ff @(posedge clk_free) begin
