@@ -14,6 +14,7 @@
     "rtl/cme_prefetch_pair.sv",
     "rtl/cme_unpacker.sv",
     "rtl/cme_scorer.sv",
+    "rtl/cme_token_queue.sv",
     "rtl/cme_merge_node.sv",
     "rtl/cme_merge_tree.sv",
     "rtl/cme_filter.sv",
@@ -21,14 +22,36 @@
     "rtl/cme.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cme_tb",
-    "files": ["tb/cme_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/cme_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -48,9 +71,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/cme_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/cme_func.sdc"]},
-  "goal": {"figure": "bench_tree_records_per_kcycle", "claimed": 1000},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cme_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tree_records_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
