@@ -126,9 +126,11 @@ A merge job is a merge header followed, for each run ``r`` from 0 to the run
 count less one, by a run address beat and a run last key beat, both with run
 index ``r``. A score job is one score header.
 
-``job_ready`` is high when the block can take a beat. The intake takes the
-beats of one job and then holds ``job_ready`` low until that job's job-end
-descriptor has been accepted on the descriptor port. ``job_ready`` is low while
+``job_ready`` is high when the block can take a beat. The intake checks each
+beat from its registered copy, so ``job_ready`` is low in the cycle after
+every beat it takes, and a beat is taken at most every second cycle. The
+intake takes the beats of one job and then holds ``job_ready`` low until that
+job's job-end descriptor has been accepted on the descriptor port. ``job_ready`` is low while
 ``CTRL.JOB_ENABLE`` is 0 and the intake is between jobs, and low while the core
 is in reset. A beat may be offered in the first cycle after reset ends.
 
@@ -140,8 +142,8 @@ Malformed beats
   from a job that a reset cut are discarded this way.
 * A merge header with run count 0 or above 8, or a score header with candidate
   count 0 or above 64 or next-level count above 64, is malformed.
-* Inside a merge job, a beat with the wrong kind, the wrong run index, or block
-  count 0 is malformed.
+* Inside a merge job, a beat with the wrong kind, the wrong run index, or a
+  block count of 0 or above 256 is malformed.
 
 A malformed header or beat is discarded, counted in ``MALFORMED_BEATS``, sets
 ``EVENTS.MALFORMED``, and ends the job at once: no read is issued, and a
@@ -302,14 +304,16 @@ descriptor.
 Registers
 ---------
 
-AXI4-Lite, 32-bit data, 12-bit byte address, word aligned. The block takes one
-write and one read at a time: ``axi_awready`` and ``axi_wready`` fall after a
-write's address and data have both been taken and rise again after the write
-response is accepted; ``axi_arready`` falls after a read address is taken and
-rises after the read data is accepted. Address and data of a write may arrive
-in either order. A write honours ``axi_wstrb`` for each byte. An unmapped
-address returns ``SLVERR`` (2), with read data zero; the write does nothing.
-Mapped addresses return ``OKAY`` (0).
+AXI4-Lite, 32-bit data, 12-bit byte address, word aligned (address bits 1:0
+are ignored). The block takes one write and one read at a time. ``axi_awready``
+and ``axi_wready`` each fall after their own channel's transfer, and both rise
+again after the write response is accepted. ``axi_arready`` falls after a read
+address is taken and rises after the read data is accepted. Address and data
+of a write may arrive in either order. A write honours ``axi_wstrb`` for each
+byte and takes effect at the ``reg_clk`` edge that raises ``axi_bvalid``. An
+unmapped address returns ``SLVERR`` (2), with read data zero, and the write
+does nothing. Mapped addresses return ``OKAY`` (0); a write to a read-only
+register changes nothing.
 
 ======= ================= ====== ============ ==================================
 offset  name              access reset        contents
