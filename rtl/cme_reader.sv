@@ -191,17 +191,15 @@ module cme_reader
   logic [3:0] b_beats;
   logic [20:0] b_low;
   logic [27:0] b_high;
-  logic out_pending;
-  logic req_ready_q;
-  logic out_ack;
-  logic out_load;
+  logic advance;
   logic b_load;
   logic a_load;
   logic select_open;
 
-  assign out_ack = out_pending && !rd_req_valid && req_ready_q;
-  assign out_load = b_valid && (!out_pending || out_ack);
-  assign b_load = a_valid && (!b_valid || out_load);
+  // b refills only when it is empty, so the port ready reaches no further
+  // than the port register and the b valid bit
+  assign advance = !rd_req_valid || rd_req_ready;
+  assign b_load = a_valid && !b_valid;
   assign select_open = !drain && (!a_valid || b_load);
 
   // job phases
@@ -436,8 +434,11 @@ module cme_reader
     end
   end
 
-  // request port
+  // request port, held until taken
+  logic out_load;
   logic out_clk;
+
+  assign out_load = advance && b_valid;
 
   cme_clock_gate u_out_gate (
     .clk(clk),
@@ -454,17 +455,18 @@ module cme_reader
     end
   end
 
-  // the port ready is registered, so a request is offered for one cycle and
-  // offered again only after the following cycle shows it was not taken
+  // a taken request is counted in the next cycle, before its first beat can be checked
+  logic taken;
+  logic [4:0] taken_stream;
+  logic [4:0] taken_beats;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
-      out_pending <= 1'b0;
       rd_req_valid <= 1'b0;
-      req_ready_q <= 1'b0;
+      taken <= 1'b0;
     end else begin
-      req_ready_q <= rd_req_ready;
       if (a_load) begin
         a_valid <= 1'b1;
       end else if (b_load) begin
@@ -475,30 +477,23 @@ module cme_reader
       end else if (out_load) begin
         b_valid <= 1'b0;
       end
-      if (out_load) begin
-        out_pending <= 1'b1;
-        rd_req_valid <= 1'b1;
-      end else if (out_ack) begin
-        out_pending <= 1'b0;
-        rd_req_valid <= 1'b0;
-      end else begin
-        rd_req_valid <= out_pending && !rd_req_valid;
+      if (advance) begin
+        rd_req_valid <= b_valid;
       end
+      taken <= rd_req_valid && rd_req_ready;
     end
   end
 
-  // beats outstanding per stream
-  logic [4:0] out_stream;
-  logic [4:0] out_beats;
-
-  assign out_stream = rd_req_data[60:56];
-  assign out_beats = 5'(rd_req_data[55:52]) + 5'd1;
+  always_ff @(posedge clk) begin
+    taken_stream <= rd_req_data[60:56];
+    taken_beats <= 5'(rd_req_data[55:52]) + 5'd1;
+  end
 
   // the zero test of every count is kept in a register, off the return path
   always_comb begin
     for (int index = 0; index < STREAMS; index++) begin
       outstanding_next[index] = outstanding[index]
-                                + ((out_ack && out_stream == 5'(index)) ? 7'(out_beats) : 7'd0)
+                                + ((taken && taken_stream == 5'(index)) ? 7'(taken_beats) : 7'd0)
                                 - 7'(good && pop && stream == 5'(index));
     end
   end
@@ -520,7 +515,7 @@ module cme_reader
   logic want;
   logic [1:0] room_count;
 
-  assign want = drain || out_pending || a_valid || b_valid || (|open_stream);
+  assign want = drain || rd_req_valid || taken || a_valid || b_valid || (|open_stream);
   assign room_count = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(pop) + 2'(rd_ret_ready);
 
   always_ff @(posedge clk_free) begin
