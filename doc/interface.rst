@@ -175,7 +175,7 @@ stream      use
 =========== ===================================================================
 
 Block ``j`` of run ``r`` lies at the run's first block address plus
-``4096 * j`` and is fetched as 8 requests of 16 beats. Fence entry ``i`` lies
+``4096 * j`` and is fetched as 16 requests of 8 beats. Fence entry ``i`` lies
 at the fence table address plus ``8 * i``. Fence beat ``k`` holds entries
 ``4k`` to ``4k+3``, entry ``4k+n`` in bits ``64n+63:64n``. Fence tables are
 requested one beat a request, beats 0 to ``ceil(blocks / 4) - 1``. A key table

@@ -23,7 +23,7 @@ A merge job runs in three phases that overlap once started.
    fetch decision. A fetch decision queues the block for the reader and an
    order entry for the run's unpacker. A pass decision queues only an order
    entry, behind the fetches that precede it.
-3. The reader issues each fetched block as 8 requests of 16 beats, for a run
+3. The reader issues each fetched block as 16 requests of 8 beats, for a run
    only when its prefetch buffer has room for the whole request (credits).
    The unpacker writes returns into the run's prefetch slots and feeds the
    merge tree's leaf with the run's records in order, a pass marker where the
@@ -121,9 +121,12 @@ Full rate
 ~~~~~~~~~
 
 One dominant run needs its 64 slots to cover the return latency plus one
-16-beat request and the read path. With the 32-cycle return latency that the
-interface states, 32 + 16 + 8 cycles of read path and credit return leave 8
-slots of margin. The merge rate is measured at the ports over each workload
+request and the read path. With the 32-cycle return latency that the interface
+states, 32 + 8 + 8 cycles of read path and credit return leave 16 slots of
+margin. The margin must also cover the other runs' refills, during which the
+busy run gets no beat: an 8-beat refill of the slow run of a 1:10 job costs the
+busy run about 7 slots. With 16-beat block requests the margin was 8 slots,
+and the skewed workload job lost 10 cycles in 2,827. The merge rate is measured at the ports over each workload
 job's steady window, from the cycle of the job's first write beat to the cycle
 of its last write beat or passed descriptor, as write beats plus passed
 descriptors per 1000 cycles, in jobs that drop no record. Every token reaches

@@ -49,6 +49,10 @@ module cme_reader
   localparam int SLOTS = 64;
   localparam int REQUEST_BEATS = 16;
 
+  // Blocks go out in 8-beat requests, so a refill of one run holds the return port for
+  // half as long and the busy run of a skewed job keeps 16 more slots of slack.
+  localparam int BLOCK_BEATS = 8;
+
   // epoch, reset only by the power-up reset
   logic [2:0] epoch;
   logic rst_seen;
@@ -214,7 +218,7 @@ module cme_reader
   logic [RUNS-1:0][3:0][7:0] queue_block;
   logic [RUNS-1:0][2:0] queue_count;
   logic [RUNS-1:0][1:0] queue_head;
-  logic [RUNS-1:0][2:0] request_part;
+  logic [RUNS-1:0][3:0] request_part;
   logic [RUNS-1:0][6:0] credits;
   logic [RUNS-1:0] block_after;
 
@@ -265,7 +269,7 @@ module cme_reader
 
   always_comb begin
     for (int index = 0; index < RUNS; index++) begin
-      block_eligible[index] = queue_count[index] != '0 && credits[index] >= 7'(REQUEST_BEATS);
+      block_eligible[index] = queue_count[index] != '0 && credits[index] >= 7'(BLOCK_BEATS);
     end
   end
 
@@ -298,13 +302,13 @@ module cme_reader
 
   always_comb begin
     select_stream = 5'(block_run);
-    select_beats = 4'(REQUEST_BEATS - 1);
+    select_beats = 4'(BLOCK_BEATS - 1);
     select_base = '0;
     select_offset = '0;
     for (int index = 0; index < RUNS; index++) begin
       if (block_grant[index]) begin
         select_base = run_block_addr[index];
-        select_offset = {queue_block[index][queue_head[index]], request_part[index], 9'd0};
+        select_offset = {queue_block[index][queue_head[index]], request_part[index], 8'd0};
       end
     end
     if (fence_active) begin
@@ -377,7 +381,7 @@ module cme_reader
         logic finish;
         take = select_block && block_grant[index];
         push = fetch_valid && fetch_run == 3'(index);
-        finish = take && request_part[index] == 3'd7;
+        finish = take && request_part[index] == 4'd15;
         if (push) begin
           queue_block[index][queue_head[index] + queue_count[index][1:0]] <= fetch_block;
         end
@@ -386,9 +390,9 @@ module cme_reader
           queue_head[index] <= queue_head[index] + 2'd1;
         end
         if (take) begin
-          request_part[index] <= request_part[index] + 3'd1;
+          request_part[index] <= request_part[index] + 4'd1;
         end
-        credits[index] <= credits[index] - (take ? 7'(REQUEST_BEATS) : 7'd0) + 7'(slot_free[index]);
+        credits[index] <= credits[index] - (take ? 7'(BLOCK_BEATS) : 7'd0) + 7'(slot_free[index]);
       end
       if (select_block) begin
         block_after <= ~(block_grant | (block_grant - 1'b1));

@@ -1402,8 +1402,8 @@ module cme_tb;
       fail($sformatf("read request %h names stream %0d", request, stream));
       return;
     end
-    if (stream < 8 && beats != 16) begin
-      fail($sformatf("block read %h is not 16 beats", request));
+    if (stream < 8 && beats != 8) begin
+      fail($sformatf("block read %h is not 8 beats", request));
     end
     if (stream >= 8 && stream < 16 && beats != 1) begin
       fail($sformatf("fence read %h is not one beat", request));
