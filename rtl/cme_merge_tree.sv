@@ -21,9 +21,11 @@ module cme_merge_tree
   localparam int NODES = RUNS - 1;
   localparam int ROOT = NODES - 1;
 
-  // A credit spent at once on return gives a three-cycle round trip between
-  // nodes, so three slots hold an input that wins every cycle.
-  localparam int INNER_CREDITS = 3;
+  // A node below the root writes its winner straight into an entry of its
+  // parent's queue. With a credit spent in the cycle it returns, the round
+  // trip is two cycles, so two entries keep up with an input that wins every
+  // cycle.
+  localparam int INNER_CREDITS = 2;
 
   // Nodes are numbered level by level. Each level pairs its streams in run
   // order and carries an odd last stream up to the next level, so input 0 of
@@ -73,7 +75,8 @@ module cme_merge_tree
   for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
     cme_merge_node #(
       .IN_DEPTH(LEAF_CREDITS),
-      .OUT_CREDITS((leaf == ROOT) ? ROOT_CREDITS : INNER_CREDITS)
+      .OUT_CREDITS((leaf == ROOT) ? ROOT_CREDITS : INNER_CREDITS),
+      .OUT_REGISTER(leaf == ROOT)
     ) u_node (
       .clk(clk),
       .rst(rst),
@@ -97,7 +100,8 @@ module cme_merge_tree
 
     cme_merge_node #(
       .IN_DEPTH(INNER_CREDITS),
-      .OUT_CREDITS((node == ROOT) ? ROOT_CREDITS : INNER_CREDITS)
+      .OUT_CREDITS((node == ROOT) ? ROOT_CREDITS : INNER_CREDITS),
+      .OUT_REGISTER(node == ROOT)
     ) u_node (
       .clk(clk),
       .rst(rst),

@@ -14,101 +14,66 @@ module cme_token_queue
   output logic credit
 );
 
-  localparam int SLOTS = DEPTH - 1;
-  localparam int POINTER_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
+  // one-hot pointers and a fill flag per entry
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [DEPTH-1:0] read_step;
+  logic [DEPTH-1:0] filled;
+  logic [DEPTH-1:0] written;
+  logic [DEPTH-1:0][TOKEN_BITS-1:0] entry;
 
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS:0] ring_count;
-  logic [SLOTS-1:0][TOKEN_BITS-1:0] ring;
-  logic ring_empty;
-  logic [TOKEN_BITS-1:0] next_token;
-  logic next_valid;
-  logic to_head;
-  logic ring_push;
-  logic ring_pop;
+  assign read_step = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+  assign written = filled | (in_valid ? write_select : '0);
 
-  assign ring_empty = (ring_count == '0);
-  assign next_token = ring_empty ? in_token : ring[read_pointer];
-  assign next_valid = !ring_empty || in_valid;
-
-  assign to_head = !head_valid || (pop && ring_empty);
-  assign ring_push = in_valid && !to_head;
-  assign ring_pop = pop && !ring_empty;
-
-  // ring slots
-  // An arriving token is written to the slot under the write pointer even
-  // when it goes to the head, which keeps the late pop out of the slot
-  // enables. The credits keep that slot free whenever a token arrives.
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic slot_load;
-    logic slot_clk;
-    logic [TOKEN_BITS-1:0] slot_token;
-
-    assign slot_load = in_valid && (write_pointer == POINTER_BITS'(slot));
+  // entries
+  // The gate alone qualifies the load, so the token goes straight to the
+  // flip-flops. The credits keep a written entry free.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+    logic [TOKEN_BITS-1:0] stored;
 
     cme_clock_gate u_gate (
       .clk(clk),
-      .enable(slot_load || rst),
+      .enable((in_valid && write_select[index]) || rst),
       .scan_en(scan_en),
-      .gated_clk(slot_clk)
+      .gated_clk(entry_clk)
     );
 
-    always_ff @(posedge slot_clk) begin
-      if (slot_load) begin
-        slot_token <= in_token;
-      end
+    always_ff @(posedge entry_clk) begin
+      stored <= in_token;
     end
 
-    assign ring[slot] = slot_token;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
-      ring_count <= '0;
-    end else begin
-      if (ring_push) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(SLOTS - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (ring_pop) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(SLOTS - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      ring_count <= ring_count + ring_push - ring_pop;
-    end
+    assign entry[index] = stored;
   end
 
   // head
-  // The head has its own register, so the merge node compares straight from
-  // flip-flops. Its gate opens on register state alone and the head reloads
-  // itself when no pop comes, to keep the gate enable off the compare path.
-  logic head_clk;
-
-  cme_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(in_valid || !ring_empty || rst),
-    .scan_en(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (pop) begin
-      head_token <= next_token;
-    end else if (!head_valid) begin
-      head_token <= in_token;
+  always_comb begin
+    head_token = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head_token = head_token | (read_select[index] ? entry[index] : '0);
     end
   end
 
+  // A pop only moves the read pointer and picks between two flags that are
+  // ready before it, to keep the pop off any wide logic.
   always_ff @(posedge clk) begin
     if (rst) begin
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
+      filled <= '0;
       head_valid <= 1'b0;
       credit <= 1'b0;
     end else begin
+      if (in_valid) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
       if (pop) begin
-        head_valid <= next_valid;
-      end else if (!head_valid) begin
-        head_valid <= in_valid;
+        read_select <= read_step;
+        filled <= written & ~read_select;
+        head_valid <= |(written & read_step);
+      end else begin
+        filled <= written;
+        head_valid <= |(written & read_select);
       end
       credit <= pop;
     end
