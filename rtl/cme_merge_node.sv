@@ -1,7 +1,8 @@
 module cme_merge_node
   import cme_pkg::*;
 #(
-  parameter int IN_DEPTH = LEAF_CREDITS,
+  parameter int FIRST_DEPTH = LEAF_CREDITS,
+  parameter int SECOND_DEPTH = LEAF_CREDITS,
   parameter int OUT_CREDITS = LEAF_CREDITS,
   parameter bit OUT_REGISTER = 1'b1
 ) (
@@ -26,7 +27,7 @@ module cme_merge_node
   // input queues
   for (genvar side = 0; side < 2; side++) begin : g_input
     cme_token_queue #(
-      .DEPTH(IN_DEPTH)
+      .DEPTH((side == 0) ? FIRST_DEPTH : SECOND_DEPTH)
     ) u_queue (
       .clk(clk),
       .rst(rst),

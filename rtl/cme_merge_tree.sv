@@ -21,6 +21,12 @@ module cme_merge_tree
   localparam int NODES = RUNS - 1;
   localparam int ROOT = NODES - 1;
 
+  // With an odd run count the last run has no leaf node. Its stream is
+  // numbered after the nodes and enters an upper node through a queue of
+  // leaf depth.
+  localparam int LONE = NODES;
+  localparam int STREAMS = NODES + RUNS % 2;
+
   // A node below the root writes its winner straight into an entry of its
   // parent's queue. With a credit spent in the cycle it returns, the round
   // trip is two cycles, so two entries keep up with an input that wins every
@@ -40,10 +46,10 @@ module cme_merge_tree
     int index;
     first = 0;
     paired = LEAVES;
-    carry = -1;
+    carry = (RUNS % 2 == 1) ? LONE : -1;
     next = LEAVES;
     child = -1;
-    length = LEAVES;
+    length = LEAVES + RUNS % 2;
     while (length > 1) begin
       for (index = 0; index < length / 2; index++) begin
         if (next + index == node) begin
@@ -62,9 +68,9 @@ module cme_merge_tree
     end
   endfunction
 
-  logic [NODES-1:0] node_valid;
-  logic [NODES-1:0][TOKEN_BITS-1:0] node_token;
-  logic [NODES-1:0] node_credit;
+  logic [STREAMS-1:0] node_valid;
+  logic [STREAMS-1:0][TOKEN_BITS-1:0] node_token;
+  logic [STREAMS-1:0] node_credit;
   logic [NODES-1:0] node_busy;
   logic [1:0] root_returned;
 
@@ -74,7 +80,8 @@ module cme_merge_tree
   // leaf nodes
   for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : g_leaf
     cme_merge_node #(
-      .IN_DEPTH(LEAF_CREDITS),
+      .FIRST_DEPTH(LEAF_CREDITS),
+      .SECOND_DEPTH(LEAF_CREDITS),
       .OUT_CREDITS((leaf == ROOT) ? ROOT_CREDITS : INNER_CREDITS),
       .OUT_REGISTER(leaf == ROOT)
     ) u_node (
@@ -99,7 +106,8 @@ module cme_merge_tree
     logic [1:0] credit;
 
     cme_merge_node #(
-      .IN_DEPTH(INNER_CREDITS),
+      .FIRST_DEPTH((FIRST == LONE) ? LEAF_CREDITS : INNER_CREDITS),
+      .SECOND_DEPTH((SECOND == LONE) ? LEAF_CREDITS : INNER_CREDITS),
       .OUT_CREDITS((node == ROOT) ? ROOT_CREDITS : INNER_CREDITS),
       .OUT_REGISTER(node == ROOT)
     ) u_node (
@@ -117,6 +125,12 @@ module cme_merge_tree
 
     assign node_credit[FIRST] = credit[0];
     assign node_credit[SECOND] = credit[1];
+  end
+
+  if (RUNS % 2 == 1) begin : g_lone
+    assign node_valid[LONE] = leaf_valid[RUNS-1];
+    assign node_token[LONE] = leaf_token[RUNS-1];
+    assign leaf_credit[RUNS-1] = node_credit[LONE];
   end
 
   // the root credit has no node above it
