@@ -82,10 +82,23 @@ descending, input 0 first on a tie), and pops the winner in the same cycle.
 This compare-and-pop loop is the design's critical loop and stays in one
 cycle. A node waits while either input is empty, unless that input has
 delivered its end-of-run token; then the other input passes alone. When both
-inputs have delivered end of run, the node sends one end-of-run token and
-clears both flags. Input queues hold ``LEAF_CREDITS`` (4) tokens, with credit
-returned by a register, so no ready signal crosses a node boundary
-combinationally. Input 0 of a leaf node is the even run of its pair.
+inputs have delivered end of run, the node sends one end-of-run token. The end-of-run
+token stays at the head of its queue and sorts after every record, so no
+separate flag is kept. Input 0 of a leaf node is the even run of its pair.
+
+Credit is returned by a register, so no ready signal crosses a node boundary
+combinationally, and a returning credit is spent in the cycle it arrives. A
+node below the root writes its winner straight into an entry of its parent's
+queue, which makes the credit round trip two cycles, so inner queues hold two
+tokens. Leaf queues hold ``LEAF_CREDITS`` (4) tokens, because the unpacker's
+token register adds a cycle. Only the root keeps an output register, and the
+filter and packer return ``ROOT_CREDITS`` (4) credits to it. With an odd run
+count the unpaired last run joins an upper node through a four-entry queue.
+
+The queue is a ring of entries with one-hot pointers and a fill flag for each
+entry. A pop only moves the read pointer and chooses between two precomputed
+head-valid flags, so no adder follows the compare. The 192-bit compare is a
+radix-4 prefix tree.
 
 Filter
 ~~~~~~
