@@ -13,5 +13,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, 
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
     $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# simulation
+# simulation, as a command line that the scripts fill in
 SIM = poppy sim
+SIM_BENCH = $(SIM) --threads 1 --seed {seed} -f {files} --top {top}
+SIM_NETLIST = -nospecify
