@@ -37,6 +37,7 @@ FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) f
 
 .PHONY: all synth floorplan pdn gpl place picture early check-floorplan ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
+.PHONY: scan-sim reset-sim reset-sim-place
 
 all: place
 
@@ -129,6 +130,27 @@ EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))
 $(eval $(call equivalence,synth,$(FLOW_BUILD)/1_synth.v))
 $(eval $(call equivalence,gpl,$(FLOW_BUILD)/4_global_place.odb))
 $(eval $(call equivalence,place,$(FLOW_BUILD)/5_place.odb))
+
+# scan shift and four-state reset simulations
+SIM_STAGE ?= 5_place
+SIM_BUILD = $(FLOW_BUILD)/sim
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+
+$(SIM_BUILD)/%.v: $(FLOW_BUILD)/%.odb
+	@mkdir -p $(@D)
+	echo 'read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(SIM_BUILD)/$*.tcl
+	$(PNR) -log $(SIM_BUILD)/$*.log $(SIM_BUILD)/$*.tcl > /dev/null
+
+scan-sim: $(SIM_BUILD)/$(SIM_STAGE).v
+	python3 scripts/scan_shift.py --netlist $< --simulator '$(SIM_BENCH)' --netlist-options='$(SIM_NETLIST)' \
+	    --cells $(CELL_MODELS) --out $(SIM_BUILD)/scan_$(SIM_STAGE)
+
+reset-sim:
+	python3 scripts/reset_sim.py --simulator '$(SIM_BENCH)' --runs $(RUNS) --out $(SIM_BUILD)/reset_rtl
+
+reset-sim-place: $(SIM_BUILD)/$(SIM_STAGE).v
+	python3 scripts/reset_sim.py --simulator '$(SIM_BENCH)' --runs $(RUNS) --netlist $< \
+	    --netlist-options='$(SIM_NETLIST)' --cells $(CELL_MODELS) --out $(SIM_BUILD)/reset_$(SIM_STAGE)
 
 # checks of a placed stage before routing
 PLACED_STAGE ?= 5_place
