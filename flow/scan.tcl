@@ -173,6 +173,8 @@ proc scan_stitch_chains {} {
   }
   set chain_order [lsort -integer -index 0 $chain_order]
 
+  set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set scan_enable [port_net $block scan_en]
   foreach entry $chain_order port_entry $inputs {
     set chain [lindex $chains [lindex $entry 1]]
     set port_index [lindex $port_entry 1]
@@ -205,7 +207,18 @@ proc scan_stitch_chains {} {
         odb::dbNet_destroy $tie_net
       }
     }
-    $bterm connect $previous
+
+    # The chain ends on data flops that have no reset, so the output is held
+    # low outside shift, as the functional design drives it.
+    set last [lindex $chain end]
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$port_index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$port_index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
+    $bterm connect $gated
   }
   utl::report "scan: $total flops stitched into $scan_chains chains of [lindex $sizes end] to [lindex $sizes 0]"
 }

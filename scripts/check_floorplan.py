@@ -285,7 +285,9 @@ def check_chains(checks, design, stitched_required):
         if port_nets.get(port) == net_name:
             return True
         for inst, pin in loads.get(net_name, []):
-            if depth and pin == "A" and re.match(r"(BUF|HB|INV|CKINV|CKBUF)", components[inst][0]):
+            # the output gate that holds scan_out low outside shift passes the chain on A
+            passes = re.match(r"(BUF|HB|INV|CKINV|CKBUF)", components[inst][0]) or inst.startswith("scan_out_gate_")
+            if depth and pin == "A" and passes:
                 out = drivers.get((inst, "Y"))
                 if out and reaches_port(out, port, depth - 1):
                     return True

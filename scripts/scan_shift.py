@@ -75,6 +75,9 @@ def trace_chains(cells, port_of_net):
             loads.setdefault(pins["SI"], []).append((name, "SI"))
         elif re.match(r"(BUF|INV|CKINV|HB)", cell_type) and "A" in pins:
             loads.setdefault(pins["A"], []).append((name, "A"))
+        elif name.startswith("scan_out_gate_") and "A" in pins:
+            # the output gate holds scan_out low outside shift and passes the chain on A
+            loads.setdefault(pins["A"], []).append((name, "A"))
 
     def endpoints(net):
         found = []
