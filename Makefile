@@ -3,7 +3,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 TOP = cme
-RUNS ?= 8
+RUNS ?= 6
 THREADS = 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

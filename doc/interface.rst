@@ -112,7 +112,7 @@ ignored. Bits not listed are reserved, sent as zero and ignored.
 ============== ==== ==========================================================
 beat           kind fields
 ============== ==== ==========================================================
-merge header   1    123:120 run count (1 to 8), 119:112 job tag, 104 bottom
+merge header   1    123:120 run count (1 to 6), 119:112 job tag, 104 bottom
                     level
 run address    2    122:120 run index, 112:104 block count (1 to 256),
                     95:48 fence table address, 47:0 first block address
@@ -140,7 +140,7 @@ Malformed beats
 * Between jobs, a beat whose kind is not a header (1 or 4) is discarded and
   counted in ``MALFORMED_BEATS``. It produces no descriptor. Beats left over
   from a job that a reset cut are discarded this way.
-* A merge header with run count 0 or above 8, or a score header with candidate
+* A merge header with run count 0 or above 6, or a score header with candidate
   count 0 or above 64 or next-level count above 64, is malformed.
 * Inside a merge job, a beat with the wrong kind, the wrong run index, or a
   block count of 0 or above 256 is malformed.
@@ -168,8 +168,8 @@ bits    field
 =========== ===================================================================
 stream      use
 =========== ===================================================================
-0 to 7      record blocks of run 0 to 7
-8 to 15     fence table of run 0 to 7
+0 to 5      record blocks of run 0 to 5
+8 to 13     fence table of run 0 to 5
 16          candidate key table (this level)
 17          next-level key table
 =========== ===================================================================

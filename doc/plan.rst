@@ -6,8 +6,9 @@ controller. Firmware picks a tier of the log-structured tree and sends a job;
 the engine merges up to ``RUNS`` sorted runs of that tier into the next level
 at one record per cycle, and forwards untouched every block whose key interval
 meets no other run. A second job type scores candidate files by their overlap
-with the next level. The block is one flat ASAP7 level at 1.0 GHz with 22 SRAM
-macros at ``RUNS = 8``. What is seen at the ports and registers is specified in
+with the next level. The block is one flat ASAP7 level at 1.0 GHz with 18 SRAM
+macros at ``RUNS = 6``, the fan-in chosen after trial synthesis (see the run
+records). What is seen at the ports and registers is specified in
 the interface document (Jeonju-CME interface); this plan describes the inside.
 
 Data flow

@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-RUNS = 8
+RUNS = 6
 SLOTS = 128
 WORD_BYTES = 32
 BLOCK_WORDS = 4096 // WORD_BYTES
