@@ -2,6 +2,7 @@
 
 module cme_tb;
 
+  localparam int MAX_RUNS = 6;
   localparam int MEM_WORDS = 65536;
   localparam int DRAIN = 1024;
 
@@ -187,6 +188,7 @@ module cme_tb;
   int cycle = 0;
   int error_count = 0;
   int max_errors = 1;
+  bit trace = 0;
   string test_name = "workload";
 
   function automatic void fail(string reason);
@@ -294,6 +296,7 @@ module cme_tb;
   // job driver
   logic [127:0] drv_job_q [$];
   bit job_offer = 0;
+  bit job_taken = 0;
   int job_gap_pct = 0;
 
   // intake model
@@ -740,7 +743,7 @@ module cme_tb;
   logic [127:0] sub_beats [$];
   logic [127:0] last_beats [$];
 
-  function automatic void submit_beats();
+  function automatic void plan_beats();
     int state;
     int runs;
     int index;
@@ -762,7 +765,7 @@ module cme_tb;
           tag = beat[119:112];
           runs = int'(beat[123:120]);
           bottom = beat[104];
-          if (runs == 0 || runs > 8) begin
+          if (runs == 0 || runs > MAX_RUNS) begin
             model_malformed(job, tag, 1'b0);
             push_job(job);
           end else begin
@@ -781,7 +784,7 @@ module cme_tb;
       end else begin
         bad = beat[127:124] != ((index % 2 == 0) ? 4'd2 : 4'd3);
         bad |= int'(beat[122:120]) != index / 2;
-        bad |= beat[127:124] == 4'd2 && beat[112:104] == 0;
+        bad |= beat[127:124] == 4'd2 && (beat[112:104] == 0 || beat[112:104] > 256);
         if (bad) begin
           model_malformed(job, tag, 1'b0);
           push_job(job);
@@ -858,7 +861,7 @@ module cme_tb;
     sec_count[7] = c7;
   endfunction
 
-  function automatic void start_build(int runs, bit bottom);
+  function automatic void begin_build(int runs, bit bottom);
     logic [31:0] value;
     g_runs = runs;
     g_bottom = bottom;
@@ -873,7 +876,7 @@ module cme_tb;
     key_low = '0;
   endfunction
 
-  function automatic void gen_section(int same_prefix_pct, int dup_pct, int version_pct, int tomb_pct, int tie_pct);
+  function automatic void make_section(int same_prefix_pct, int dup_pct, int version_pct, int tomb_pct, int tie_pct);
     int left [0:7];
     int total;
     int pick;
@@ -922,7 +925,7 @@ module cme_tb;
   endfunction
 
   // packs each selected run into blocks, with short blocks and out-of-order copies
-  function automatic void gen_place(int mask, int short_pct, int order_pct);
+  function automatic void place_runs(int mask, int short_pct, int order_pct);
     logic [255:0] recs [$];
     logic [255:0] slots [$];
     logic [255:0] bad;
@@ -987,7 +990,7 @@ module cme_tb;
     end
   endfunction
 
-  function automatic void send_merge(bit junk);
+  function automatic void queue_merge(bit junk);
     logic [127:0] beat;
     sub_beats.push_back(junk ? add_junk(beat_merge_header(g_runs, g_tag, g_bottom)) : beat_merge_header(g_runs, g_tag, g_bottom));
     for (int r = 0; r < g_runs; r++) begin
@@ -996,23 +999,23 @@ module cme_tb;
       beat = beat_run_last(r, g_last[r]);
       sub_beats.push_back(junk ? add_junk(beat) : beat);
     end
-    submit_beats();
+    plan_beats();
   endfunction
 
   // builds a random merge job of the given shape
-  function automatic void build_random_merge(int runs, bit bottom, int records, int short_pct, int order_pct, int dup_pct);
+  function automatic void make_random_merge(int runs, bit bottom, int records, int short_pct, int order_pct, int dup_pct);
     int sections;
     int spread;
-    start_build(runs, bottom);
+    begin_build(runs, bottom);
     sections = 1 + tpick(4);
     for (int s = 0; s < sections; s++) begin
       for (int r = 0; r < 8; r++) begin
         spread = (r < runs && (tchance(60) || s == r % sections)) ? tpick(2 * records / (runs * sections) + 2) : 0;
         sec_count[r] = spread;
       end
-      gen_section(30, dup_pct, dup_pct / 2, bottom ? 20 : 5, 30);
+      make_section(30, dup_pct, dup_pct / 2, bottom ? 20 : 5, 30);
     end
-    gen_place(8'hFF, short_pct, order_pct);
+    place_runs(8'hFF, short_pct, order_pct);
   endfunction
 
   // a run made from captured output blocks and the passed blocks they name
@@ -1032,7 +1035,7 @@ module cme_tb;
     return word[64 * (block % 4) +: 64];
   endfunction
 
-  function automatic void build_run_from_capture(int run);
+  function automatic void make_run_from_capture(int run);
     logic [47:0] addr;
     logic [63:0] fences [$];
     logic [255:0] slots [$];
@@ -1093,7 +1096,7 @@ module cme_tb;
   endfunction
 
   // score tables
-  function automatic void send_score(int cand, int next, int mode, bit junk);
+  function automatic void queue_score(int cand, int next, int mode, bit junk);
     logic [47:0] cand_addr;
     logic [47:0] next_addr;
     logic [127:0] lo;
@@ -1146,7 +1149,7 @@ module cme_tb;
     end
     beat = beat_score_header(tag, cand, next, cand_addr, next_addr);
     sub_beats.push_back(junk ? add_junk(beat) : beat);
-    submit_beats();
+    plan_beats();
   endfunction
 
   // reset tracking, run at every edge
@@ -1208,6 +1211,9 @@ module cme_tb;
       core_low++;
       core_since = 0;
       if (core_low == 4) begin
+        if (trace) begin
+          $display("%0d core reset", cycle);
+        end
         core_flush();
       end
     end else begin
@@ -1226,6 +1232,7 @@ module cme_tb;
     if (!reg_rst_n) begin
       reg_low++;
       reg_since = 0;
+      ctrl_enable = 1;
       if (reg_low == 4) begin
         reg_flush();
       end
@@ -1337,7 +1344,7 @@ module cme_tb;
       end
       if (kind == 4'd1) begin
         intake_runs = int'(beat[123:120]);
-        if (intake_runs == 0 || intake_runs > 8) begin
+        if (intake_runs == 0 || intake_runs > MAX_RUNS) begin
           job_started();
         end else begin
           intake_state = 1;
@@ -1352,7 +1359,7 @@ module cme_tb;
     end else begin
       bad = kind != ((intake_index % 2 == 0) ? 4'd2 : 4'd3);
       bad |= int'(beat[122:120]) != intake_index / 2;
-      bad |= kind == 4'd2 && beat[112:104] == 0;
+      bad |= kind == 4'd2 && (beat[112:104] == 0 || beat[112:104] > 256);
       intake_index++;
       if (bad || intake_index == 2 * intake_runs) begin
         job_started();
@@ -1369,7 +1376,14 @@ module cme_tb;
         fail("job_ready high between jobs while JOB_ENABLE is 0");
       end
     end
+    if (job_taken && job_ready === 1'b1 && core_low == 0) begin
+      fail("job_ready high in the cycle after a beat was taken");
+    end
+    job_taken = job_valid === 1'b1 && job_ready === 1'b1;
     if (job_valid === 1'b1 && job_ready === 1'b1) begin
+      if (trace) begin
+        $display("%0d job beat %h", cycle, job_data);
+      end
       if (drv_job_q.size() > 0) begin
         intake_beat(drv_job_q.pop_front());
       end
@@ -1383,6 +1397,10 @@ module cme_tb;
   endtask
 
   // read requests and the buffer behind them
+  function automatic bit stream_exists(int stream);
+    return stream < MAX_RUNS || (stream >= 8 && stream < 8 + MAX_RUNS) || stream == 16 || stream == 17;
+  endfunction
+
   function automatic void dram_accept(logic [63:0] request);
     logic [2:0] epoch;
     logic [4:0] stream;
@@ -1398,7 +1416,7 @@ module cme_tb;
     if (request[51:48] != 4'd0 || addr[4:0] != 5'd0) begin
       fail($sformatf("read request %h has nonzero bits 51:48 or 4:0", request));
     end
-    if (stream > 17) begin
+    if (!stream_exists(int'(stream))) begin
       fail($sformatf("read request %h names stream %0d", request, stream));
       return;
     end
@@ -1460,6 +1478,9 @@ module cme_tb;
     req_prev_ready = rd_req_ready === 1'b1;
     req_prev_data = rd_req_data;
     if (rd_req_valid === 1'b1 && rd_req_ready === 1'b1) begin
+      if (trace) begin
+        $display("%0d read request %h", cycle, rd_req_data);
+      end
       dram_accept(rd_req_data);
     end
     rd_req_ready <= achance(req_ready_pct);
@@ -1474,7 +1495,7 @@ module cme_tb;
     end else if (int'(beat.tag[7:5]) != epoch_lo) begin
       cnt[11]++;
       event_set(EV_STALE);
-    end else if (stream > 17 || outstanding[stream] == 0) begin
+    end else if (!stream_exists(stream) || outstanding[stream] == 0) begin
       cnt[12]++;
       event_set(EV_EXCESS);
     end else begin
@@ -1577,6 +1598,9 @@ module cme_tb;
     desc_prev_ready = desc_ready === 1'b1;
     desc_prev_data = got;
     if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
+      if (trace) begin
+        $display("%0d descriptor %0d %h", cycle, desc_kind, desc_data);
+      end
       if (exp_desc.size() == 0) begin
         fail($sformatf("unexpected descriptor kind %0d data %h", desc_kind, desc_data));
       end else begin
@@ -1662,10 +1686,11 @@ module cme_tb;
     end
 
     // write
-    if (wr_active && aw_done && w_done && write_taken_cycle < cycle) begin
-      if (axi_awready !== 1'b0 || axi_wready !== 1'b0) begin
-        fail("axi_awready or axi_wready high while a write waits for its response");
-      end
+    if (wr_active && aw_done && aw_cycle < cycle && axi_awready !== 1'b0) begin
+      fail("axi_awready high after the write address was taken and before the response");
+    end
+    if (wr_active && w_done && w_cycle < cycle && axi_wready !== 1'b0) begin
+      fail("axi_wready high after the write data was taken and before the response");
     end
     if (b_prev_valid && !b_prev_ready && (axi_bvalid !== 1'b1 || axi_bresp !== b_prev_resp)) begin
       fail("write response dropped or changed before it was accepted");
@@ -1687,6 +1712,9 @@ module cme_tb;
       write_taken_cycle = cycle;
     end
     if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+      if (trace) begin
+        $display("%0d register write %h data %h strobes %h response %0d", cycle, axi_wr_cur.addr, axi_wr_cur.data, axi_wr_cur.strb, axi_bresp);
+      end
       if (!wr_active || !aw_done || !w_done) begin
         fail("write response without a write");
       end else begin
@@ -1741,6 +1769,9 @@ module cme_tb;
       ar_cycle = cycle;
     end
     if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+      if (trace) begin
+        $display("%0d register read %h data %h response %0d", cycle, axi_rd_cur.addr, axi_rdata, axi_rresp);
+      end
       if (!rd_active || !ar_done) begin
         fail("read data without a read");
       end else begin

@@ -75,7 +75,7 @@
     return 1;
   endfunction
 
-  task automatic wait_quiet(int limit = 100000);
+  task automatic settle(int limit = 100000);
     int start;
     int quiet;
     start = cycle;
@@ -109,7 +109,7 @@
   endtask
 
   // register access
-  task automatic reg_access_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+  task automatic access_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                                   input int aw_delay, input int w_delay, output axi_result_t result);
     axi_write_t request;
     int start;
@@ -130,14 +130,12 @@
     result = axi_wr_results.pop_front();
   endtask
 
-  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
-                           input logic [1:0] expected = 2'd0);
-    axi_result_t result;
-    reg_access_write(addr, data, strb, 0, 0, result);
+  function automatic void check_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                      input logic [1:0] expected, input axi_result_t result);
     if (result.aborted || result.resp !== expected) begin
       fail($sformatf("register write to %h: response %0d, expected %0d", addr, result.resp, expected));
     end
-    if (addr == REG_CTRL && expected == 2'd0 && strb[0]) begin
+    if (addr[11:2] == REG_CTRL[11:2] && expected == 2'd0 && strb[0]) begin
       ctrl_enable = data[0];
       ctrl_settle = cycle + 6;
       if (data[1]) begin
@@ -147,13 +145,13 @@
         cnt_uncertain = 0;
       end
     end
-    if (addr == REG_EVENTS && expected == 2'd0 && strb[0]) begin
+    if (addr[11:2] == REG_EVENTS[11:2] && expected == 2'd0 && strb[0]) begin
       ev_exp &= ~data[4:0];
       ev_dc &= ~data[4:0];
     end
-  endtask
+  endfunction
 
-  task automatic reg_access_read(input logic [11:0] addr, input int delay, output axi_result_t result);
+  task automatic access_read(input logic [11:0] addr, input int delay, output axi_result_t result);
     axi_read_t request;
     int start;
     request.addr = addr;
@@ -170,43 +168,43 @@
     result = axi_rd_results.pop_front();
   endtask
 
-  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] expected = 2'd0);
+  task automatic read_register(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] expected = 2'd0);
     axi_result_t result;
-    reg_access_read(addr, 0, result);
+    access_read(addr, 0, result);
     if (result.aborted || result.resp !== expected) begin
       fail($sformatf("register read of %h: response %0d, expected %0d", addr, result.resp, expected));
     end
     data = result.data;
   endtask
 
-  task automatic reg_check(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1);
+  task automatic expect_register(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1);
     logic [31:0] data;
-    reg_read(addr, data);
+    read_register(addr, data);
     if (((data ^ expected) & mask) !== 32'd0) begin
       fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
     end
   endtask
 
-  task automatic check_registers();
+  task automatic verify_registers();
     logic [31:0] data;
     logic [31:0] stale;
     logic [31:0] excess;
-    reg_check(REG_ID, 32'h434D4501);
-    reg_check(REG_CTRL, {31'd0, ctrl_enable});
-    reg_check(REG_STATUS, {16'd0, last_tag, 7'd0, in_flight}, tag_known ? 32'hFFFFFFFF : 32'hFFFF00FF);
-    reg_check(REG_EVENTS, {27'd0, ev_exp}, ~{27'd0, ev_dc});
+    expect_register(REG_ID, 32'h434D4501);
+    expect_register(REG_CTRL, {31'd0, ctrl_enable});
+    expect_register(REG_STATUS, {16'd0, last_tag, 7'd0, in_flight}, tag_known ? 32'hFFFFFFFF : 32'hFFFF00FF);
+    expect_register(REG_EVENTS, {27'd0, ev_exp}, ~{27'd0, ev_dc});
     for (int i = 4; i <= 14; i++) begin
       if (i != 11 && i != 12) begin
-        reg_check(12'(4 * i), cnt[i]);
+        expect_register(12'(4 * i), cnt[i]);
       end
     end
-    reg_read(REG_STALE_BEATS, stale);
-    reg_read(REG_EXCESS_BEATS, excess);
+    read_register(REG_STALE_BEATS, stale);
+    read_register(REG_EXCESS_BEATS, excess);
     if (stale < cnt[11] || excess < cnt[12] || stale + excess != cnt[11] + cnt[12] + cnt_uncertain) begin
       fail($sformatf("STALE_BEATS %0d and EXCESS_BEATS %0d, expected %0d and %0d plus %0d of either", stale, excess, cnt[11], cnt[12], cnt_uncertain));
     end
     if (!score_dc) begin
-      reg_check(REG_SCORE, score_exp);
+      expect_register(REG_SCORE, score_exp);
     end
   endtask
 
@@ -226,6 +224,156 @@
     $finish;
   endtask
 
+  // every heavy step runs in one worker process, so that each is compiled once
+  localparam int OP_START_BUILD = 1;
+  localparam int OP_GEN_SECTION = 2;
+  localparam int OP_GEN_PLACE = 3;
+  localparam int OP_RANDOM_MERGE = 4;
+  localparam int OP_SEND_MERGE = 5;
+  localparam int OP_SEND_SCORE = 6;
+  localparam int OP_SUBMIT = 7;
+  localparam int OP_FROM_CAPTURE = 8;
+  localparam int OP_WAIT_QUIET = 9;
+  localparam int OP_CHECK_REGISTERS = 10;
+  localparam int OP_WRITE = 11;
+  localparam int OP_READ = 12;
+  localparam int OP_CHECK = 13;
+
+  typedef struct packed {
+    int op;
+    int a0;
+    int a1;
+    int a2;
+    int a3;
+    int a4;
+    int a5;
+  } command_t;
+
+  command_t command_q [$];
+  int commands_issued = 0;
+  int commands_done = 0;
+  event command_event;
+  event done_event;
+  logic [31:0] command_data;
+  axi_result_t command_result;
+
+  task automatic call(int op, int a0 = 0, int a1 = 0, int a2 = 0, int a3 = 0, int a4 = 0, int a5 = 0);
+    int id;
+    command_q.push_back('{op: op, a0: a0, a1: a1, a2: a2, a3: a3, a4: a4, a5: a5});
+    commands_issued++;
+    id = commands_issued;
+    ->command_event;
+    while (commands_done < id) begin
+      @(done_event);
+    end
+  endtask
+
+  initial begin
+    command_t command;
+    forever begin
+      if (command_q.size() == 0) begin
+        @(command_event);
+      end
+      command = command_q[0];
+      case (command.op)
+        OP_START_BUILD: begin_build(command.a0, command.a1[0]);
+        OP_GEN_SECTION: make_section(command.a0, command.a1, command.a2, command.a3, command.a4);
+        OP_GEN_PLACE: place_runs(command.a0, command.a1, command.a2);
+        OP_RANDOM_MERGE: make_random_merge(command.a0, command.a1[0], command.a2, command.a3, command.a4, command.a5);
+        OP_SEND_MERGE: queue_merge(command.a0[0]);
+        OP_SEND_SCORE: queue_score(command.a0, command.a1, command.a2, command.a3[0]);
+        OP_SUBMIT: plan_beats();
+        OP_FROM_CAPTURE: make_run_from_capture(command.a0);
+        OP_WAIT_QUIET: settle(command.a0);
+        OP_CHECK_REGISTERS: verify_registers();
+        OP_WRITE: access_write(12'(command.a0), command.a1, 4'(command.a2), command.a3, command.a4, command_result);
+        OP_READ: access_read(12'(command.a0), command.a1, command_result);
+        OP_CHECK: expect_register(12'(command.a0), command.a1, command.a2);
+        default: fail("unknown bench command");
+      endcase
+      void'(command_q.pop_front());
+      commands_done++;
+      ->done_event;
+    end
+  end
+
+  task automatic start_build(int runs, bit bottom);
+    call(OP_START_BUILD, runs, int'(bottom));
+  endtask
+
+  task automatic gen_section(int same_prefix_pct, int dup_pct, int version_pct, int tomb_pct, int tie_pct);
+    call(OP_GEN_SECTION, same_prefix_pct, dup_pct, version_pct, tomb_pct, tie_pct);
+  endtask
+
+  task automatic gen_place(int mask, int short_pct, int order_pct);
+    call(OP_GEN_PLACE, mask, short_pct, order_pct);
+  endtask
+
+  task automatic build_random_merge(int runs, bit bottom, int records, int short_pct, int order_pct, int dup_pct);
+    call(OP_RANDOM_MERGE, runs, int'(bottom), records, short_pct, order_pct, dup_pct);
+  endtask
+
+  task automatic send_merge(bit junk);
+    call(OP_SEND_MERGE, int'(junk));
+  endtask
+
+  task automatic send_score(int cand, int next, int mode, bit junk);
+    call(OP_SEND_SCORE, cand, next, mode, int'(junk));
+  endtask
+
+  task automatic submit_beats();
+    call(OP_SUBMIT);
+  endtask
+
+  task automatic build_run_from_capture(int run);
+    call(OP_FROM_CAPTURE, run);
+  endtask
+
+  task automatic wait_quiet(int limit = 100000);
+    call(OP_WAIT_QUIET, limit);
+  endtask
+
+  task automatic check_registers();
+    call(OP_CHECK_REGISTERS);
+  endtask
+
+  task automatic reg_access_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                  input int aw_delay, input int w_delay, output axi_result_t result);
+    if (addr[11:2] == REG_CTRL[11:2]) begin
+      ctrl_settle = 32'h7FFFFFFF;
+    end
+    call(OP_WRITE, int'(addr), data, int'(strb), aw_delay, w_delay);
+    result = command_result;
+    if (addr[11:2] == REG_CTRL[11:2]) begin
+      ctrl_settle = cycle + 6;
+    end
+  endtask
+
+  task automatic reg_access_read(input logic [11:0] addr, input int delay, output axi_result_t result);
+    call(OP_READ, int'(addr), delay);
+    result = command_result;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
+                           input logic [1:0] expected = 2'd0);
+    axi_result_t result;
+    reg_access_write(addr, data, strb, 0, 0, result);
+    check_write(addr, data, strb, expected, result);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] expected = 2'd0);
+    axi_result_t result;
+    reg_access_read(addr, 0, result);
+    if (result.aborted || result.resp !== expected) begin
+      fail($sformatf("register read of %h: response %0d, expected %0d", addr, result.resp, expected));
+    end
+    data = result.data;
+  endtask
+
+  task automatic reg_check(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1);
+    call(OP_CHECK, int'(addr), expected, mask);
+  endtask
+
   // sustained workload
   task automatic test_workload();
     int first_serial;
@@ -237,12 +385,12 @@
     power_up();
     first_serial = job_serial;
 
-    // balanced 8-run job, run 7 ends in blocks that pass
+    // balanced job of every run, the last run ends in blocks that pass
     alloc_restart(20000);
-    start_build(8, 0);
-    set_counts(384, 384, 384, 384, 384, 384, 384, 384);
+    start_build(MAX_RUNS, 0);
+    set_counts(512, 512, 512, 512, 512, 512, 0, 0);
     gen_section(25, 0, 0, 0, 0);
-    set_counts(0, 0, 0, 0, 0, 0, 0, 256);
+    set_counts(0, 0, 0, 0, 0, 256, 0, 0);
     gen_section(25, 0, 0, 0, 0);
     gen_place(8'hFF, 0, 0);
     send_merge(0);
@@ -348,7 +496,7 @@
     // bottom level with tombstones, shadowed versions and ties
     for (int i = 0; i < 3; i++) begin
       alloc_restart(20000);
-      build_random_merge(3 + tpick(6), 1, 700, 20, 2, 30);
+      build_random_merge(2 + tpick(MAX_RUNS - 1), 1, 700, 20, 2, 30);
       send_merge(0);
     end
     build_random_merge(4, 0, 600, 20, 2, 20);
@@ -555,7 +703,11 @@
       inject_beat(3'(epoch_lo + 1 + tpick(7)), 5'(i % 2 == 0 ? tpick(2) : 8 + tpick(2)));
     end
     inject_beat(3'(epoch_lo), 5'd5);
+    inject_beat(3'(epoch_lo), 5'd6);
+    inject_beat(3'(epoch_lo), 5'd7);
     inject_beat(3'(epoch_lo), 5'd13);
+    inject_beat(3'(epoch_lo), 5'd14);
+    inject_beat(3'(epoch_lo), 5'd15);
     inject_beat(3'(epoch_lo), 5'd16);
     inject_beat(3'(epoch_lo), 5'd17);
     inject_beat(3'(epoch_lo), 5'd20);
@@ -635,6 +787,8 @@
 
     // malformed headers
     sub_beats.push_back(beat_merge_header(0, 8'(trand()), 0));
+    sub_beats.push_back(beat_merge_header(MAX_RUNS + 1, 8'(trand()), 1));
+    sub_beats.push_back(beat_merge_header(8, 8'(trand()), 0));
     sub_beats.push_back(beat_merge_header(9, 8'(trand()), 1));
     sub_beats.push_back(beat_merge_header(15, 8'(trand()), 0));
     sub_beats.push_back(beat_score_header(8'(trand()), 0, 3, 48'h1000, 48'h2000));
@@ -663,7 +817,7 @@
               2: beat[127:124] = tchance(50) ? 4'd1 : 4'd4;
               default: begin
                 if (place % 2 == 1) begin
-                  beat[112:104] = 9'd0;
+                  beat[112:104] = (place == 3) ? 9'd257 : (place == 5) ? 9'h1FF : 9'd0;
                 end else begin
                   beat[127:124] = 4'(5 + tpick(11));
                 end
@@ -717,7 +871,7 @@
       if (i % 4 == 3) begin
         send_score(1 + tpick(64), tpick(65), tpick(4), 0);
       end else begin
-        build_random_merge(2 + tpick(7), tchance(50), 500 + tpick(500), 25, 1, 20);
+        build_random_merge(2 + tpick(MAX_RUNS - 1), tchance(50), 500 + tpick(500), 25, 1, 20);
         send_merge(0);
       end
       if (i % 2 == 1) begin
@@ -801,18 +955,21 @@
             set_counts(500, 0, 0, 0, 0, 0, 0, 0);
             gen_section(30, 0, 0, 0, 0);
             gen_place(8'h03, 40, 0);
-            sequence_beats = last_beats;
           end
           send_merge(0);
+          sequence_beats = last_beats;
         end
       join
     end
 
     // at every descriptor of a sequence
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 64; k++) begin
       serial = job_serial - 1;
-      while (stat_desc[serial % 256] < k + 1) begin
+      while (stat_desc[serial % 256] < k + 1 && (in_flight || job_q.size() > 0 || exp_desc.size() > 0)) begin
         @(posedge core_clk);
+      end
+      if (stat_desc[serial % 256] < k + 1) begin
+        break;
       end
       fork
         core_reset(8);
@@ -823,6 +980,7 @@
         end
       join
     end
+    wait_quiet();
 
     // a clean job after the last cut
     alloc_restart(8000);
@@ -972,6 +1130,13 @@
     reg_check(REG_CTRL, 32'h1);
     reg_check(REG_EVENTS, 32'h0);
 
+    // address bits 1:0 are ignored
+    reg_check(12'h003, 32'h434D4501);
+    reg_write(12'h006, 32'h0);
+    reg_check(12'h005, 32'h0);
+    reg_write(12'h005, 32'h1);
+    reg_check(REG_CTRL, 32'h1);
+
     // read-only registers ignore writes
     reg_write(REG_ID, 32'h0);
     reg_write(REG_STATUS, '1);
@@ -1037,8 +1202,8 @@
           fail($sformatf("EVENTS.DONE kept for a job end %0d cycles from the W1C write but cleared for one %0d cycles from it", done_offset[i], done_offset[j]));
         end
       end
-      if (i == 0 || done_seen[i] != done_seen[i - 1]) begin
-        $display("W1C sweep: job end %0d cycles after the write, DONE %0d", done_offset[i], done_seen[i]);
+      if (i > 0 && done_seen[i] != done_seen[i - 1]) begin
+        $display("W1C sweep: DONE cleared for a job end %0d cycles after the write and kept for one %0d cycles after it", done_offset[i - 1], done_offset[i]);
       end
     end
     if (done_seen[0] != 0 || done_seen[done_seen.size() - 1] != 1) begin
@@ -1078,8 +1243,8 @@
 
     // counter clear while records leave
     build_random_merge(3, 1, 1500, 0, 0, 0);
-    serial = job_serial - 1;
     send_merge(0);
+    serial = job_serial - 1;
     while (stat_wr[serial % 256] < 300) begin
       @(posedge core_clk);
     end
@@ -1135,6 +1300,7 @@
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("max_errors=%d", max_errors));
+    trace = $test$plusargs("trace");
     void'($value$plusargs("watchdog=%d", watchdog_limit));
     if ($value$plusargs("seed=%d", seed)) begin
       test_rng = test_rng ^ (64'(seed) * 64'h2545F4914F6CDD1D);
