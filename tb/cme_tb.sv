@@ -943,7 +943,7 @@ module cme_tb;
         run_recs[r].push_back(new_record(next_key(0), 0));
       end
       recs.delete();
-      foreach (run_recs[r][i]) begin
+      for (int i = 0; i < run_recs[r].size(); i++) begin
         if (i > 0 && tchance(order_pct)) begin
           bad = recs[$];
           if (tchance(50) && bad[63:8] != '1) begin
@@ -1508,7 +1508,7 @@ module cme_tb;
     int eligible;
     if (core_since == DRAIN + 8) begin
       for (int s = 0; s < 32; s++) begin
-        foreach (ret_q[s][i]) begin
+        for (int i = 0; i < ret_q[s].size(); i++) begin
           if (ret_q[s][i].generation != dram_generation) begin
             fail($sformatf("return beat of tag %h from before the reset still not taken after the drain window", ret_q[s][i].tag));
             break;

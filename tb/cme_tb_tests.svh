@@ -1065,6 +1065,12 @@
   task automatic test_reset_both();
     power_up();
     for (int round = 0; round < 3; round++) begin
+      // start every round from epoch 0, so the cut job and the next share epoch 1
+      if (round > 0) begin
+        both_reset(8);
+        wait_until_drained();
+        check_registers();
+      end
       alloc_restart(30000);
       wr_ready_pct = (round == 1) ? 40 : 100;
       build_random_merge(4, 1, 2000, 10, 0, 10);
