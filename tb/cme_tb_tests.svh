@@ -494,7 +494,7 @@
     wait_quiet();
 
     // bottom level with tombstones, shadowed versions and ties
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 5; i++) begin
       alloc_restart(20000);
       build_random_merge(2 + tpick(MAX_RUNS - 1), 1, 700, 20, 2, 30);
       send_merge(0);
@@ -863,7 +863,7 @@
     job_gap_pct = 30;
     b_ready_pct = 50;
     r_ready_pct = 50;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 12; i++) begin
       req_ready_pct = 30 + tpick(60);
       wr_ready_pct = 20 + tpick(70);
       desc_ready_pct = 20 + tpick(70);
@@ -1111,6 +1111,7 @@
     int done_offset [$];
     int offsets [$];
     int clear_cycle;
+    int base;
     int low;
     int high;
     int serial;
@@ -1247,10 +1248,33 @@
     reg_check(REG_CTRL, 32'h1);
     ctrl_enable = 1;
 
-    // counter clear while records leave
+    // counter reads while records leave, then a clear
     build_random_merge(3, 1, 1500, 0, 0, 0);
     send_merge(0);
     serial = job_serial - 1;
+    wr_cycles.delete();
+    base = cnt[6];
+    while (stat_wr[serial % 256] < 100) begin
+      @(posedge core_clk);
+    end
+    reg_check(REG_STATUS, {16'd0, last_tag, 7'd0, 1'b1});
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_RECORDS_OUT, data);
+      low = base;
+      high = base;
+      foreach (wr_cycles[k]) begin
+        if (wr_cycles[k] < ar_cycle - 2) begin
+          low++;
+        end
+        if (wr_cycles[k] <= ar_cycle + 2) begin
+          high++;
+        end
+      end
+      if (data < low || data > high) begin
+        fail($sformatf("RECORDS_OUT read while counting gave %0d, expected %0d to %0d", data, low, high));
+      end
+      tick(tpick(20));
+    end
     while (stat_wr[serial % 256] < 300) begin
       @(posedge core_clk);
     end
