@@ -1,7 +1,7 @@
 module cme
   import cme_pkg::*;
 #(
-  parameter int RUNS = 8
+  parameter int RUNS = 6
 ) (
   input  logic core_clk,
   input  logic core_rst_n,
