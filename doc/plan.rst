@@ -261,3 +261,68 @@ The drain window covers this case: for 1024 cycles after any core reset the
 reader issues no request and discards every return, and the interface requires
 every beat within 1024 cycles of its request, so no beat of a cut job can
 arrive after the window.
+
+Floorplan
+---------
+
+The outline is derived from the scan-inserted netlist: core area equals
+standard-cell area plus macro area, divided by the 54% starting utilization,
+in a near-square core. At ``RUNS = 6`` the macros take
+12 x 33.25 x 46.80 + 6 x 16.72 x 42.00 = 22,887 um2. The first placed run
+(run record 003) measured 15,507 um2 of cells after the scan swap, which gives
+(15,507 + 22,887) / 0.54 = 71,100 um2 and a core of 266.5 x 266.8 um
+(aspect 1.001). The outline is frozen at RTL freeze, not before.
+
+Macros stand in four columns with their pin edge (all pins are on the macro's
+west edge, on M4) toward a logic channel. Each macro is placed on a pitch of
+its height plus two 2 um halos, rounded up to the 0.048 um M4 track pitch, so
+every pin lands on a track.
+
+======= ============================================== =========== ==============
+column  contents                                       orientation pins face
+======= ============================================== =========== ==============
+W       prefetch pairs 0 and 1, candidate key table     MY          east, channel A
+        at the bottom
+F       fence banks 0 to 2 and 3 to 5, two stacks back  R0 and MY   A and B
+        to back, flush with the top edge
+M       prefetch pair 2, next-level key table at the    R0          west, channel B
+        bottom
+E       the four output macros                          R0          west, channel C
+======= ============================================== =========== ==============
+
+The three channels share the width left by the columns equally:
+(266.5 - 3 x 33.25 - 2 x 16.72) / 3 = 44.4 um each. Channel A holds the
+unpackers, leaf nodes and the reader, channel B the gate and the job intake,
+and channel C the root node, filter, packer and registers. The fence stacks
+are 134.1 um tall, so the open area below column F joins channels A and B,
+where the scorer sits between the two key tables. Soft placement blockages at
+the mouths below column F and above column E keep those throats for wires.
+Ports are placed by edge: ``rd_*`` and ``core_clk`` west, ``wr_*`` and
+``desc_*`` east, ``job_*``, ``axi_*`` and the resets north, ``scan_*`` south.
+A different ``RUNS`` changes the column contents, and the floorplan script
+derives the columns from the macros it finds.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 and M6 straps at a 5.4 um pitch cross the
+macros' M4 supply pins. An M7, M8 and M9 mesh (M7 0.544 um straps at
+10.8 um, M8 and M9 1.6 um straps at 21.6 um) carries the supply to the M9
+straps, which are the block's supply pins. M8 and M9 carry no signal. The
+drop analysis assumes 1.5 mW for each macro and a bump array on M9; the
+static drop must stay within 3% on VDD and on VSS.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the west edge and runs a trunk to the
+root gate and the ``reg_clk`` gate near the die centre, then fans out to leaf
+gates and sinks. Insertion is measured at the slow corner with the 5% late
+derate, so the nominal budget is 330 ps (346.5 ps derated, against the 350 ps
+limit): trunk 90 ps, root gate 50 ps, distribution and leaf gate 190 ps, with
+LVT clock buffers and gates. Macro clock pins are clocked earlier than the
+flip-flops beside them by their internal clock delay (50 ps for 256x64, 80 ps
+for 64x256), so skew counted with that delay stays within 80 ps. ``reg_clk``
+reaches the register block at the north edge within 420 ps. The ``axi_phase``
+flip-flop is placed at its pin, because its 0.80 ns budget leaves about
+170 ps.
