@@ -1,0 +1,21 @@
+Runs
+====
+
+One line a run that decided something. Slack is setup at the slow corner with
+the functional constraints (ideal clocks before the clock tree); hold, overflow
+and DRC count are blank until the stages that give them have run.
+
+==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
+run  what                      commit   stage      WNS (ps)    TNS  hold     over- DRC          area
+                                                               (ps) (ps)     flow               (um2)
+==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
+001  first synthesis, 8 runs   26cfd56  synthesis  -112        n/a                              47,014
+001  new tree, 8 runs          f023421  synthesis  -115        n/a                              43,970
+001  new tree, 6 runs          f023421  synthesis  -73         n/a                              35,877
+002  skewed workload rate      b439d50  RTL bench  rate 1001
+003  first placement, 8 runs   f023421  placement  +43.5       0                                48,346
+003  first placement, 6 runs   ec59ee4  placement  +73.3       0                                39,261
+==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
+
+Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire
+estimates, before any repair.
