@@ -3,8 +3,9 @@ SYNTH = gatesyn tools/synth.tcl
 SYNTH_VT = RVT LVT
 REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -G RUNS=$(RUNS)
 
-# layout
+# layout, and hooks that give a stage the router's own commands and options
 PNR = laypnr -exit -no_splash -threads $(THREADS)
+export PNR_HOOKS = tools/hooks
 
 # equivalence
 EQUIV = eqcheck --config
