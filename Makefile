@@ -24,18 +24,20 @@ FUNC_SDC = constraints/cme_func.sdc
 SHIFT_SDC = constraints/cme_shift.sdc
 
 # layout stages and the scripts that every stage sources
-STAGES = 2_floorplan 3_pdn 4_global_place 5_place
+STAGES = 2_floorplan 3_pdn 4_global_place 5_place 6_cts
 STAGE_SCRIPT_2_floorplan = flow/floorplan.tcl
 STAGE_SCRIPT_3_pdn = flow/pdn.tcl
 STAGE_SCRIPT_4_global_place = flow/global_place.tcl
 STAGE_SCRIPT_5_place = flow/place.tcl
+STAGE_SCRIPT_6_cts = flow/cts.tcl
 STAGE_BEFORE_2_floorplan = $(FLOW_BUILD)/1_synth.v
 STAGE_BEFORE_3_pdn = $(FLOW_BUILD)/2_floorplan.odb
 STAGE_BEFORE_4_global_place = $(FLOW_BUILD)/3_pdn.odb
 STAGE_BEFORE_5_place = $(FLOW_BUILD)/4_global_place.odb
-FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl,$(wildcard flow/*.tcl))
+STAGE_BEFORE_6_cts = $(FLOW_BUILD)/5_place.odb
+FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: all synth floorplan pdn gpl place picture early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan pdn gpl place cts picture early check-floorplan clock-report ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
 .PHONY: scan-sim reset-sim reset-sim-place
 
@@ -46,6 +48,7 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 gpl: $(FLOW_BUILD)/4_global_place.odb
 place: $(FLOW_BUILD)/5_place.odb
+cts: $(FLOW_BUILD)/6_cts.odb
 
 # Content stamps: a stamp holds the hash of its stage's inputs and settings, and is rewritten
 # only when that hash changes, so a stage reruns on new content and never on a new date alone.
@@ -73,7 +76,7 @@ $(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth
 # layout stages, each from the one before
 define layout_stage
 $(STAMPS)/$(1): $(STAGE_BEFORE_$(1)) FORCE
-	$$(call stamp,$(STAGE_BEFORE_$(1)) $(STAGE_SCRIPT_$(1)) $$(FLOW_SHARED) $(FUNC_SDC) tools/tools.mk,$(RUNS))
+	$$(call stamp,$(STAGE_BEFORE_$(1)) $(STAGE_SCRIPT_$(1)) $$(FLOW_SHARED) $(FUNC_SDC) tools/tools.mk $$(wildcard $$(PNR_HOOKS)/$(1).tcl),$(RUNS))
 
 $(FLOW_BUILD)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
@@ -86,6 +89,11 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 picture: $(FLOW_BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# skew, insertion delay and gated share of a stage after the tree
+CLOCK_STAGE ?= 6_cts
+clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+	CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) -log $(LOGS)/clock_report.log flow/clock_report.tcl | grep -E 'PASS|FAIL'
 
 # equivalence of a netlist of the flow with the RTL
 $(STAMPS)/reference: FORCE

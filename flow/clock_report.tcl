@@ -1,0 +1,135 @@
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "7_route"}]
+set design_input $::env(FLOW_BUILD)/$stage.odb
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# extracted wires where the stage is routed, estimates before that
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
+}
+
+# limits of the specification, in ps and percent
+set skew_limit 80.0
+set core_insertion_limit 350.0
+set reg_insertion_limit 420.0
+set gated_limit 90.0
+set internal_delay [dict create fakeram_256x64 50.0 fakeram7_64x256 80.0]
+
+# core_clk arrivals, each memory counted with its internal delay
+set earliest {}
+set latest {}
+set core_insertion 0.0
+set memory_lines {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[dict exists $internal_delay $master]} {
+    set inside [expr {$arrival + [dict get $internal_delay $master]}]
+    lappend memory_lines [format "%-48s %7.1f %7.1f" $name $arrival $inside]
+    set arrival $inside
+  } else {
+    set core_insertion [expr {max($core_insertion, $arrival)}]
+  }
+  if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+    set earliest [list $name $arrival]
+  }
+  if {$latest eq "" || $arrival > [lindex $latest 1]} {
+    set latest [list $name $arrival]
+  }
+}
+set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+
+set reg_insertion 0.0
+foreach pin [all_registers -clock reg_clk -edge_triggered -clock_pins] {
+  set reg_insertion [expr {max($reg_insertion, [get_property $pin arrival_max_rise])}]
+}
+
+# A flop is gated when the way back from its clock pin through buffers and
+# inverters meets a clock gate before the port.
+proc behind_gate {net} {
+  global gated_nets
+  set name [$net getName]
+  if {![dict exists $gated_nets $name]} {
+    set gated 0
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gated 1
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set gated [behind_gate [[$inst findITerm A] getNet]]
+      }
+    }
+    dict set gated_nets $name $gated
+  }
+  return [dict get $gated_nets $name]
+}
+set gated_nets [dict create]
+set flops 0
+set gated_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(DFF|SDF)} [$master getName]]} {
+    continue
+  }
+  incr flops
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock ne "NULL" && [behind_gate $clock]} {
+    incr gated_flops
+  }
+}
+set gated_share [expr {100.0 * $gated_flops / $flops}]
+
+# one line a figure
+proc verdict {pass} {
+  return [expr {$pass ? "PASS" : "FAIL"}]
+}
+set figures {}
+lappend figures [format "core_clk skew        %6.1f ps  limit %5.1f  %s" $skew $skew_limit [verdict [expr {$skew <= $skew_limit}]]]
+lappend figures [format "core_clk insertion   %6.1f ps  limit %5.1f  %s" $core_insertion $core_insertion_limit \
+  [verdict [expr {$core_insertion <= $core_insertion_limit}]]]
+lappend figures [format "reg_clk insertion    %6.1f ps  limit %5.1f  %s" $reg_insertion $reg_insertion_limit \
+  [verdict [expr {$reg_insertion <= $reg_insertion_limit}]]]
+lappend figures [format "gated flops          %6.1f %%   limit %5.1f  %s" $gated_share $gated_limit \
+  [verdict [expr {$gated_share >= $gated_limit}]]]
+foreach line $figures {
+  puts $line
+}
+
+# hand-off report
+set report [open $build/cme_clock.txt w]
+puts $report "cme clock report, stage $stage"
+puts $report "slow corner (SS), late derate 1.05, wires $parasitics"
+puts $report "arrivals in ps from the core_clk port\n"
+foreach line $figures {
+  puts $report $line
+}
+puts $report [format "\nearliest core_clk sink  %-48s %7.1f" {*}$earliest]
+puts $report [format "latest core_clk sink    %-48s %7.1f" {*}$latest]
+puts $report [format "flops %d, behind a clock gate %d" $flops $gated_flops]
+puts $report "\nmemory clock pins: arrival at the pin, and inside with the internal delay"
+foreach line $memory_lines {
+  puts $report $line
+}
+close $report
+
+if {[string match *FAIL* $figures]} {
+  exit 1
+}
