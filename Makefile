@@ -24,20 +24,25 @@ FUNC_SDC = constraints/cme_func.sdc
 SHIFT_SDC = constraints/cme_shift.sdc
 
 # layout stages and the scripts that every stage sources
-STAGES = 2_floorplan 3_pdn 4_global_place 5_place 6_cts
+STAGES = 2_floorplan 3_pdn 4_global_place 5_place 6_cts 7_route 8_final
 STAGE_SCRIPT_2_floorplan = flow/floorplan.tcl
 STAGE_SCRIPT_3_pdn = flow/pdn.tcl
 STAGE_SCRIPT_4_global_place = flow/global_place.tcl
 STAGE_SCRIPT_5_place = flow/place.tcl
 STAGE_SCRIPT_6_cts = flow/cts.tcl
+STAGE_SCRIPT_7_route = flow/route.tcl
+STAGE_SCRIPT_8_final = flow/final.tcl
 STAGE_BEFORE_2_floorplan = $(FLOW_BUILD)/1_synth.v
 STAGE_BEFORE_3_pdn = $(FLOW_BUILD)/2_floorplan.odb
 STAGE_BEFORE_4_global_place = $(FLOW_BUILD)/3_pdn.odb
 STAGE_BEFORE_5_place = $(FLOW_BUILD)/4_global_place.odb
 STAGE_BEFORE_6_cts = $(FLOW_BUILD)/5_place.odb
+STAGE_BEFORE_7_route = $(FLOW_BUILD)/6_cts.odb
+STAGE_BEFORE_8_final = $(FLOW_BUILD)/7_route.odb
+STAGE_INPUTS_8_final = flow/merge_gds.py
 FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: all synth floorplan pdn gpl place cts picture early check-floorplan clock-report ci clean FORCE
+.PHONY: all synth floorplan pdn gpl place cts route final picture early check-floorplan clock-report ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
 .PHONY: scan-sim reset-sim reset-sim-place
 
@@ -49,6 +54,8 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 gpl: $(FLOW_BUILD)/4_global_place.odb
 place: $(FLOW_BUILD)/5_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
+route: $(FLOW_BUILD)/7_route.odb
+final: $(FLOW_BUILD)/8_final.odb
 
 # Content stamps: a stamp holds the hash of its stage's inputs and settings, and is rewritten
 # only when that hash changes, so a stage reruns on new content and never on a new date alone.
@@ -76,7 +83,7 @@ $(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth
 # layout stages, each from the one before
 define layout_stage
 $(STAMPS)/$(1): $(STAGE_BEFORE_$(1)) FORCE
-	$$(call stamp,$(STAGE_BEFORE_$(1)) $(STAGE_SCRIPT_$(1)) $$(FLOW_SHARED) $(FUNC_SDC) tools/tools.mk $$(wildcard $$(PNR_HOOKS)/$(1).tcl),$(RUNS))
+	$$(call stamp,$(STAGE_BEFORE_$(1)) $(STAGE_SCRIPT_$(1)) $$(FLOW_SHARED) $(FUNC_SDC) tools/tools.mk $$(wildcard $$(PNR_HOOKS)/$(1).tcl) $(STAGE_INPUTS_$(1)),$(RUNS))
 
 $(FLOW_BUILD)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
@@ -163,16 +170,17 @@ reset-sim-place: $(SIM_BUILD)/$(SIM_STAGE).v
 # checks of a placed stage before routing
 PLACED_STAGE ?= 5_place
 early: $(FLOW_BUILD)/$(PLACED_STAGE).def
-	signoff run signoff/cme.toml --early $<
+	signoff run signoff/cme.toml --early $< --out build/signoff/early -j $(THREADS)
 
 check-floorplan: $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/$(PLACED_STAGE).def
 	python3 scripts/check_floorplan.py $^
 
+# the checks of every landing; the whole sign-off is make signoff, outside CI
 ci:
-	signoff run signoff/cme.toml --only lock,design,bench
+	signoff run signoff/cme.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
 	$(MAKE) gpl
 	$(MAKE) eq-gpl
-	$(MAKE) early check-floorplan PLACED_STAGE=4_global_place
+	$(MAKE) early check-floorplan scan-sim PLACED_STAGE=4_global_place SIM_STAGE=4_global_place
 
 clean:
 	rm -rf $(FLOW_BUILD)

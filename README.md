@@ -1,0 +1,79 @@
+# Jeonju-CME
+
+Jeonju-CME (`cme`) is the compaction merge engine of a key-value SSD
+controller. Firmware sends a job; the engine merges up to six sorted runs of
+one tier of the log-structured tree into the next level at one record per
+cycle, forwards every block whose key interval meets no other run as a single
+descriptor, and writes rebuilt 4 KiB blocks toward the flash write path. A
+second job type scores candidate files by their overlap with the next level.
+It is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros.
+
+![placed layout, run 003](runs/003-place.png)
+
+The design is not signed off. The flow ends at placement; the clock tree,
+routing, GDS and the whole sign-off run are still to come.
+
+## Targets
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| setup, `func`, slow corner | no negative slack | +73.3 ps after placement, ideal clocks | 003, `ec59ee4` |
+| setup and hold, both modes, slow and fast corners, extracted | no negative slack | not measured (no clock tree or routing yet) | |
+| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 | 002, `b439d50` |
+| utilization at the floorplan, aspect | 54%, at most 1.3 | 54.00%, 1.001 (266.5 x 266.8 um core) | 003, `ec59ee4` |
+| flops behind clock gates | at least 90% | 99.8% of 26,985 in the synthesized netlist | 003, `ec59ee4` |
+| SLVT cells | at most 32% | 0% in synthesis; placement repair not counted | 003, `ec59ee4` |
+| `core_clk` skew with macro clock delay | 80 ps | not measured | |
+| insertion delay, `core_clk` and `reg_clk` | 350 ps, 420 ps | not measured | |
+| hold buffers | under 10% of cell area | not measured | |
+| idle standard-cell power | at most 15% of full load | not measured | |
+| static IR drop | 3% per rail | not measured | |
+| cell count | about 48,000 | 84,246 (open: see run 001) | 001, `f023421` |
+
+Run records are in [runs/](runs/README.rst). Open items stand in
+[signoff/pending](signoff/pending).
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the design plan, with the floorplan, power
+  grid and clocking.
+- [doc/interface.rst](doc/interface.rst): ports, job beats, read tags,
+  descriptors, registers and resets, as seen from outside.
+- [doc/design_review.rst](doc/design_review.rst): faults found in the plan
+  and the tests that cover them.
+
+## Building and testing
+
+The tools are listed, with their versions and the step each one runs, in
+[tools/README.rst](tools/README.rst). The project also needs the installed
+`signoff` command, which is its sign-off; only `SIGNOFF PASS` from it counts as
+signed off.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the sign-off checks of the lock, the design description, the
+testbench and its mutants, the flow through global placement, the equivalence
+of that netlist with the RTL, the early sign-off checks of the placed design,
+the floorplan and scan check, and the scan shift simulation.
+
+Other targets: `make place` (the flow through placement), `make picture`,
+`make scan-sim`, `make reset-sim` and `make reset-sim-place` (the four-state
+reset simulation on the RTL and on the placed netlist). Results go under
+`build/`, which may be a link to a cache folder.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `cme.sv` is the top |
+| `tb/` | the self-checking testbench and the macro and clock-gate models |
+| `model/` | the Python reference model and the generator of `tests/cases/` |
+| `tests/` | generated test cases and the benches of the own simulations |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | floorplan, power grid, scan, placement and later layout stages |
+| `scripts/` | own checks: floorplan and scan, scan shift, reset simulation |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `tools/` | everything that names the design tools |
+| `runs/` | run table and records |
