@@ -42,7 +42,7 @@ STAGE_BEFORE_8_final = $(FLOW_BUILD)/7_route.odb
 STAGE_INPUTS_8_final = flow/merge_gds.py
 FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: all synth floorplan pdn gpl place cts route final picture early check-floorplan clock-report ci clean FORCE
+.PHONY: all synth floorplan pdn gpl place cts route final picture picture-final early check-floorplan clock-report ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
 .PHONY: scan-sim reset-sim reset-sim-place
 
@@ -97,8 +97,12 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 picture: $(FLOW_BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
+picture-final: $(FLOW_BUILD)/8_final.def
+	PICTURE_STAGE=8_final PICTURE_WIRES=true QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	    flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+
 # skew, insertion delay and gated share of a stage after the tree
-CLOCK_STAGE ?= 6_cts
+CLOCK_STAGE ?= 7_route
 clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) -log $(LOGS)/clock_report.log flow/clock_report.tcl | grep -E 'PASS|FAIL'
 

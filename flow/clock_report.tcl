@@ -14,13 +14,17 @@ foreach net [$block getNets] {
     break
   }
 }
+set parasitics "estimated from the placement"
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set parasitics extracted
+  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    append parasitics ", because extraction refused the layout ($message)"
+    estimate_parasitics -placement
+  } else {
+    set parasitics extracted
+  }
 } else {
   estimate_parasitics -placement
-  set parasitics "estimated from the placement"
 }
 
 # limits of the specification, in ps and percent
