@@ -55,6 +55,9 @@ module cme_gate #(
   logic [2:0] launch_run;
   logic p1_valid;
   logic [2:0] p1_run;
+  logic [7:0][63:0] current_lookup;
+  logic [7:0][63:0] last_lookup;
+  logic [7:0][63:0] bank_lookup;
   logic [7:0] p1_block;
   logic p1_last;
   logic p1_forward;
@@ -305,13 +308,18 @@ module cme_gate #(
     .gated_clk(p2_clk)
   );
 
+  // padded to eight entries to avoid x from an index past RUNS
+  assign current_lookup = (8 * 64)'(current);
+  assign last_lookup = (8 * 64)'(run_last);
+  assign bank_lookup = (8 * 64)'(bank_read_data);
+
   always_ff @(posedge p2_clk) begin
     if (p1_valid) begin
       p2_run <= p1_run;
       p2_block <= p1_block;
       p2_last <= p1_last;
-      p2_low <= p1_forward ? p2_high : current[p1_run];
-      p2_high <= p1_last ? run_last[p1_run] : bank_read_data[p1_run];
+      p2_low <= p1_forward ? p2_high : current_lookup[p1_run];
+      p2_high <= p1_last ? last_lookup[p1_run] : bank_lookup[p1_run];
     end
   end
 

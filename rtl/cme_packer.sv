@@ -269,6 +269,7 @@ module cme_packer
   logic [BEAT_SLOTS-1:0][RECORD_BITS+1:0] beat;
   logic [1:0] beat_write;
   logic [1:0] beat_read;
+  logic [3:0][RECORD_BITS+1:0] beat_lookup;
   logic beat_load;
 
   for (genvar slot = 0; slot < BEAT_SLOTS; slot++) begin : g_beat
@@ -295,6 +296,7 @@ module cme_packer
   end
 
   assign beat_load = (beat_count != 3'd0) && (!wr_valid || wr_ready);
+  assign beat_lookup = (4 * (RECORD_BITS + 2))'(beat);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -328,7 +330,7 @@ module cme_packer
       wr_last <= 1'b0;
       wr_data <= '0;
     end else begin
-      {wr_first, wr_last, wr_data} <= beat[beat_read];
+      {wr_first, wr_last, wr_data} <= beat_lookup[beat_read];
     end
   end
 

@@ -121,6 +121,7 @@ module cme_reader
   logic [STREAMS-1:0][6:0] outstanding_next;
   logic [STREAMS-1:0] open_stream;
   logic [31:0] open_lookup;
+  logic [7:0] fence_ready_lookup;
   logic head_valid;
   logic [7:0] head_tag;
   logic [4:0] stream;
@@ -149,7 +150,8 @@ module cme_reader
 
   assign fence_run = run;
   assign fence_offer = head_valid && is_fence;
-  assign fence_valid = good && is_fence && fence_ready[run];
+  assign fence_ready_lookup = 8'(fence_ready);
+  assign fence_valid = good && is_fence && fence_ready_lookup[run];
   assign table_valid = good && is_table;
   assign table_select = stream[0];
 
@@ -210,6 +212,8 @@ module cme_reader
   logic fence_active;
   logic [5:0] fence_beat;
   logic [2:0] fence_index;
+  logic [7:0][8:0] blocks_lookup;
+  logic [7:0][47:0] fence_addr_lookup;
   logic table_active;
   logic table_which;
   logic [6:0] table_index;
@@ -248,7 +252,10 @@ module cme_reader
     end
   end
 
-  assign fence_present = 4'(fence_index) < job_runs && fence_entry < run_blocks[fence_index];
+  // run tables padded to eight entries to avoid x from an index past RUNS
+  assign blocks_lookup = (8 * 9)'(run_blocks);
+  assign fence_addr_lookup = (8 * 48)'(run_fence_addr);
+  assign fence_present = 4'(fence_index) < job_runs && fence_entry < blocks_lookup[fence_index];
   assign fence_round_end = 4'(fence_index) + 4'd1 >= job_runs;
 
   // key tables in requests of up to 16 beats
@@ -314,7 +321,7 @@ module cme_reader
     if (fence_active) begin
       select_stream = STREAM_FENCE_BASE + 5'(fence_index);
       select_beats = 4'd0;
-      select_base = run_fence_addr[fence_index];
+      select_base = fence_addr_lookup[fence_index];
       select_offset = {9'd0, fence_beat, 5'd0};
     end else if (table_active) begin
       select_stream = table_which ? STREAM_NEXT_TABLE : STREAM_CANDIDATE_TABLE;
