@@ -17,7 +17,11 @@ foreach net [$block getNets] {
 set parasitics "estimated from the placement"
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  if {[catch {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/${stage}_clock.spef
+    read_spef $build/${stage}_clock.spef
+  } message]} {
     append parasitics ", because extraction refused the layout ($message)"
     estimate_parasitics -placement
   } else {

@@ -41,7 +41,11 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $build/8_final.v
 
 # timing on extracted wires
 define_process_corner -ext_model_index 0 X
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+if {[catch {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/8_final.spef
+  read_spef $build/8_final.spef
+} message]} {
   tee -file $report -append -quiet [list puts "extraction refused: $message"]
   estimate_parasitics -placement
   set wires "placement estimate"

@@ -60,7 +60,11 @@ write_def $build/7_route.def
 # Reports are taken on extracted wires. The extraction refuses a layout with
 # shorts, which the global route estimate then stands in for.
 define_process_corner -ext_model_index 0 X
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+if {[catch {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/7_route.spef
+  read_spef $build/7_route.spef
+} message]} {
   tee -file $report -append -quiet [list puts "extraction refused: $message"]
   estimate_parasitics -global_routing
   report_stage_slack $report "routed, global route estimate"
