@@ -182,9 +182,9 @@ check-floorplan: $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/$(PLACED_STAGE).def
 # the checks of every landing; the whole sign-off is make signoff, outside CI
 ci:
 	signoff run signoff/cme.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
-	$(MAKE) gpl
-	$(MAKE) eq-gpl
-	$(MAKE) early check-floorplan scan-sim PLACED_STAGE=4_global_place SIM_STAGE=4_global_place
+	$(MAKE) place
+	$(MAKE) eq-place
+	$(MAKE) early check-floorplan scan-sim PLACED_STAGE=5_place SIM_STAGE=5_place
 
 clean:
 	rm -rf $(FLOW_BUILD)

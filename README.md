@@ -54,9 +54,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off checks of the lock, the design description, the
-testbench and its mutants, the flow through global placement, the equivalence
-of that netlist with the RTL, the early sign-off checks of the placed design,
-the floorplan and scan check, and the scan shift simulation.
+testbench and its mutants, the flow through placement, the equivalence of the
+placed netlist with the RTL, the early sign-off checks of the placed design,
+the floorplan and scan check, and the scan shift simulation. The flow runs to
+the legalized placement rather than stopping at global placement, because the
+keep-outs around the macros are only honoured once cells are legalized.
 
 Other targets: `make place` (the flow through placement), `make picture`,
 `make scan-sim`, `make reset-sim` and `make reset-sim-place` (the four-state
