@@ -61,6 +61,21 @@ foreach name {slow fast} {
 }
 tee -file $report -append -quiet {report_design_area}
 
+# threshold mix, physical cells aside
+set cell_count 0
+set slvt_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} $master]} {
+    continue
+  }
+  incr cell_count
+  if {[string match *_SL $master]} {
+    incr slvt_count
+  }
+}
+tee -file $report -append -quiet [list puts [format "SLVT cells %d of %d, %.1f %%" $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}]]]
+
 # GDS of the design and its cells. The memories come with no layout, so
 # their cells stay empty, as in the platform's own flow.
 set cell_gds [lmap vt $vt_flavours {string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
