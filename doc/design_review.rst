@@ -8,11 +8,13 @@ the resets in every order, the clock and power plans, the timing budgets
 across the block boundary and the corners, and the macro count against the
 floorplan. Every budget in the plan was recomputed. Only faults that were
 shown with a failing case are listed. The plan and the interface were then
-changed, and the revised plan was reviewed again in the same way, which gave
-C1 to C4.
+changed. A second reading of the revised plan against the requirements gave
+C1 to C4, each with its failing case; their tests were then run on the
+design.
 
-Runs named ``test=...`` are runs of the top-level testbench. Flow and
-sign-off runs of a later stage are marked as not yet run.
+Runs named ``test=...`` are runs of the top-level testbench, all of which
+pass on the RTL. Flow and sign-off runs of a later stage are marked as not yet
+run.
 
 Findings
 --------
@@ -35,7 +37,7 @@ Findings
        interleaved by parity. A read takes its macro's port and a write waits
        in a holding register. ``RUNS`` must be even. The interface states the
        32-cycle return latency under which full rate holds.
-     - ``test=workload`` with balanced jobs of 8 and of 2 runs and a job
+     - ``test=workload`` with balanced jobs of 6 (full fan-in) and of 2 runs and a job
        skewed 1:10 (figure ``tree_records_per_kcycle``)
    * - R2
      - The engine registers use a synchronous reset behind clock gates that
@@ -43,8 +45,9 @@ Findings
      - high
      - Reset forces every clock gate open. The job intake and the root enable
        logic are on the ungated branch.
-     - Four-state reset simulation and gate-level reset from a random start
-       state (later stage, not yet run), ``test=reset_core`` under
+     - Four-state reset simulation on the RTL and the placed netlist (run
+       003), gate-level reset from a random start state (sign-off gatesim,
+       not yet run), ``test=reset_core`` under
        backpressure, ``test=idle`` (first job after idle)
    * - R3
      - The ``reg_clk`` phase flip-flop is cleared by the register reset, so a
@@ -108,12 +111,12 @@ Findings
        cells. Where needed, the root enable is folded into the leaf gates.
      - Clock tree report (later stage, not yet run)
    * - R11
-     - A column holding the eight fence banks and both key tables is taller
+     - A column holding all fence banks and both key tables is taller
        than the core.
      - medium
      - The key tables are placed at the bottom of columns W and M, facing each
        other, with the scorer between them.
-     - Floorplan check (later stage, not yet run)
+     - Floorplan check on every placed run (run 003)
    * - R12
      - ``axi_phase`` has a 0.80 ns output budget in a 1.0 ns cycle, which
        leaves 170 ps after uncertainty for the clock path, the flip-flop and
@@ -121,8 +124,8 @@ Findings
      - low
      - The phase output flip-flop is placed at the pin, and a faster
        threshold voltage is allowed on that path.
-     - Placed and signed-off timing of ``axi_phase`` (later stage, not yet
-       run)
+     - Placed timing of ``axi_phase`` (run 003, +73 ps at the slow corner
+       with ideal clocks); signed-off timing not yet run
    * - C1
      - Both resets asserted together return the epoch to its power-up value
        of 0. Late returns of the cut job then match the epoch of the next
@@ -144,8 +147,8 @@ Findings
      - high
      - Reset assertion is synchronized through two flip-flops as well as
        release. The minimum reset length of 8 cycles includes it.
-     - ``test=reset_core``, four-state reset simulation (later stage, not yet
-       run)
+     - ``test=reset_core``, four-state reset simulation on the RTL and the
+       placed netlist (run 003)
    * - C4
      - After a core reset with no job queued, the root gate closes before the
        reset descriptor is sent, and stale returns are taken while the engine
