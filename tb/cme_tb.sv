@@ -1018,6 +1018,67 @@ module cme_tb;
     place_runs(8'hFF, short_pct, order_pct);
   endfunction
 
+  // adjacent records in merge order differ in one random 16-bit group of key and bits 63:0
+  function automatic void make_compare_merge(int runs, int records);
+    logic [191:0] order;
+    logic [191:0] step;
+    logic [255:0] rec;
+    logic [31:0] value;
+    int run;
+    begin_build(runs, 0);
+    order = {trand64(), trand64(), trand64()} >> 4;
+    order[7:0] = 8'h80;
+    for (int i = 0; i < records; i++) begin
+      value = trand();
+      step = 192'd1 << (8 + int'(value[7:0]) % 184);
+      order = order + step;
+      order[7:0] = 8'h80;
+      rec = {order[191:64], trand64(), ~order[63:8], 8'h7F};
+      run = (i < runs) ? i : tpick(runs);
+      run_recs[run].push_back(rec);
+    end
+    place_runs(8'h3F, 10, 0);
+  endfunction
+
+  // one run spans the job and every other run sits on an island inside it
+  function automatic void make_island_merge(int runs, int long_run, int short_pct, int pattern);
+    logic [31:0] value;
+    begin_build(runs, 0);
+    value = trand();
+    key_prefix = (pattern == 0 ? 64'h0AAAAAAAAAAA0000 : 64'h0555555555550000) | 64'(value[15:0]);
+    for (int r = 0; r < runs; r++) begin
+      if (r == long_run) begin
+        continue;
+      end
+      for (int s = 0; s < 8; s++) begin
+        sec_count[s] = (s == long_run) ? 200 + tpick(300) : 0;
+      end
+      make_section(10, 0, 0, 0, 0);
+      sec_count[r] = 50 + tpick(150);
+      sec_count[long_run] = 20 + tpick(100);
+      make_section(10, 0, 0, 0, 0);
+    end
+    for (int s = 0; s < 8; s++) begin
+      sec_count[s] = (s == long_run) ? 300 : 0;
+    end
+    make_section(10, 0, 0, 0, 0);
+    place_runs(8'h3F, short_pct, 0);
+  endfunction
+
+  // one run holds the last keys, so its buffer fills while the others merge
+  function automatic void make_late_merge(int runs, int late_run);
+    begin_build(runs, 1);
+    for (int s = 0; s < 8; s++) begin
+      sec_count[s] = (s < runs && s != late_run) ? 250 : 0;
+    end
+    make_section(30, 10, 10, 10, 20);
+    for (int s = 0; s < 8; s++) begin
+      sec_count[s] = (s == late_run) ? 1200 : 0;
+    end
+    make_section(30, 0, 10, 10, 0);
+    place_runs(8'h3F, 0, 0);
+  endfunction
+
   // a run made from captured output blocks and the passed blocks they name
   logic [47:0] prev_fence_addr [0:7];
   logic [47:0] prev_block_addr [0:7];

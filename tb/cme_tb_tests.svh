@@ -238,6 +238,9 @@
   localparam int OP_WRITE = 11;
   localparam int OP_READ = 12;
   localparam int OP_CHECK = 13;
+  localparam int OP_COMPARE_MERGE = 14;
+  localparam int OP_ISLAND_MERGE = 15;
+  localparam int OP_LATE_MERGE = 16;
 
   typedef struct packed {
     int op;
@@ -289,6 +292,9 @@
         OP_WRITE: access_write(12'(command.a0), command.a1, 4'(command.a2), command.a3, command.a4, command_result);
         OP_READ: access_read(12'(command.a0), command.a1, command_result);
         OP_CHECK: expect_register(12'(command.a0), command.a1, command.a2);
+        OP_COMPARE_MERGE: make_compare_merge(command.a0, command.a1);
+        OP_ISLAND_MERGE: make_island_merge(command.a0, command.a1, command.a2, command.a3);
+        OP_LATE_MERGE: make_late_merge(command.a0, command.a1);
         default: fail("unknown bench command");
       endcase
       void'(command_q.pop_front());
@@ -311,6 +317,18 @@
 
   task automatic build_random_merge(int runs, bit bottom, int records, int short_pct, int order_pct, int dup_pct);
     call(OP_RANDOM_MERGE, runs, int'(bottom), records, short_pct, order_pct, dup_pct);
+  endtask
+
+  task automatic build_compare_merge(int runs, int records);
+    call(OP_COMPARE_MERGE, runs, records);
+  endtask
+
+  task automatic build_island_merge(int runs, int long_run, int short_pct, int pattern);
+    call(OP_ISLAND_MERGE, runs, long_run, short_pct, pattern);
+  endtask
+
+  task automatic build_late_merge(int runs, int late_run);
+    call(OP_LATE_MERGE, runs, late_run);
   endtask
 
   task automatic send_merge(bit junk);
@@ -428,6 +446,9 @@
       end
       cycles = stat_last_tok[job] - stat_first_wr[job] + 1;
       $display("workload job %0d: %0d tokens in %0d cycles", j - first_serial, tokens, cycles);
+      if (tokens < cycles) begin
+        fail($sformatf("workload job %0d below one record a cycle: %0d tokens in %0d cycles", j - first_serial, tokens, cycles));
+      end
       total_tokens += tokens;
       total_cycles += cycles;
     end
@@ -502,6 +523,37 @@
     build_random_merge(4, 0, 600, 20, 2, 20);
     send_merge(0);
     wait_quiet();
+
+    // every node decides on every 16-bit group of the compare
+    alloc_restart(20000);
+    build_compare_merge(MAX_RUNS, 1500);
+    send_merge(0);
+    build_compare_merge(2 + tpick(MAX_RUNS - 1), 800);
+    send_merge(0);
+    wait_quiet();
+
+    // each run in turn spans the job around islands of the others, with every
+    // fence bit set in one of the two prefix patterns
+    for (int long_run = 0; long_run < 2 * MAX_RUNS; long_run++) begin
+      alloc_restart(30000);
+      ret_jitter = (long_run >= MAX_RUNS) ? 30 : 0;
+      ret_bubble_pct = (long_run >= MAX_RUNS) ? 30 : 0;
+      ret_interleave = long_run >= MAX_RUNS;
+      build_island_merge(MAX_RUNS, long_run % MAX_RUNS, 50, long_run % 2);
+      send_merge(0);
+      wait_quiet();
+    end
+    ret_jitter = 0;
+    ret_bubble_pct = 0;
+    ret_interleave = 0;
+
+    // each run in turn holds the last keys and waits with a full buffer
+    for (int late_run = 0; late_run < MAX_RUNS; late_run++) begin
+      alloc_restart(30000);
+      build_late_merge(MAX_RUNS, late_run);
+      send_merge(0);
+      wait_quiet();
+    end
 
     // one run above bottom level passes whole
     alloc_restart(10000);
@@ -863,6 +915,14 @@
     job_gap_pct = 30;
     b_ready_pct = 50;
     r_ready_pct = 50;
+    req_ready_pct = 10;
+    alloc_restart(30000);
+    start_build(MAX_RUNS, 1);
+    set_counts(400, 400, 400, 400, 400, 700, 0, 0);
+    gen_section(30, 10, 10, 10, 20);
+    gen_place(8'h3F, 30, 0);
+    send_merge(0);
+    wait_quiet();
     for (int i = 0; i < 12; i++) begin
       req_ready_pct = 30 + tpick(60);
       wr_ready_pct = 20 + tpick(70);
