@@ -61,6 +61,10 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
 }
 
 # M6 supply straps, which the west and east ports keep clear of
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4

@@ -197,6 +197,11 @@ proc spread_ports {patterns x low high} {
     }
   }
   set ports [lsort -dictionary [lmap port [get_ports $patterns] {get_property $port name}]]
+  # the clock enters at the middle of its edge, toward the root gate
+  set clock [lsearch -exact $ports core_clk]
+  if {$clock >= 0} {
+    set ports [linsert [lreplace $ports $clock $clock] [expr {[llength $ports] / 2}] core_clk]
+  }
   set step [expr {double([llength $tracks]) / [llength $ports]}]
   set index [expr {$step / 2}]
   foreach port $ports {
@@ -211,7 +216,14 @@ spread_ports {wr_* desc_*} $core_width 0 $east_top
 set_io_pin_constraint -pin_names [get_ports {job_* core_rst_n}] -region top:$x_fence-[expr {$x_middle + $wide_width}]
 set_io_pin_constraint -pin_names [get_ports {axi_* reg_rst_n}] -region top:$x_middle-$core_width
 set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:*
-place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2
+# North and south pins stay off the M5 straps, which would short them.
+set strap_exclusions {}
+for {set x $m5_strap_offset} {$x < $core_width} {set x [expr {$x + $m5_strap_pitch}]} {
+  set low [expr {max(0.0, $x - 0.1)}]
+  set high [expr {min($core_width, $x + 2 * $m5_strap_width + $m5_strap_spacing + 0.1)}]
+  lappend strap_exclusions -exclude top:$low-$high -exclude bottom:$low-$high
+}
+place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2 {*}$strap_exclusions
 
 set summary [format "core %.3f x %.3f um, aspect %.3f\ncells %.1f um2, macros %.1f um2, utilization %.2f %%\n" \
   $core_width $core_height $aspect $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
