@@ -117,7 +117,8 @@ foreach entry $memories {
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set name memory_clock_[string map {. _ [ _ ] _} [$inst getName]]
   set buffer [odb::dbInst_create $block $memory_buffer $name]
-  set buffer_net [odb::dbNet_create $block $name]
+  # instance and net need different names, or the written netlist declares one name twice
+  set buffer_net [odb::dbNet_create $block ${name}_net]
   $buffer_net setSigType CLOCK
   [$buffer findITerm Y] connect $buffer_net
   [$inst findITerm clk] connect $buffer_net
