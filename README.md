@@ -8,24 +8,28 @@ descriptor, and writes rebuilt 4 KiB blocks toward the flash write path. A
 second job type scores candidate files by their overlap with the next level.
 It is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros.
 
-![placed layout, run 003](runs/003-place.png)
+![routed layout, run 004](runs/004-final.png)
 
-The design is not signed off. The flow ends at placement; the clock tree,
-routing, GDS and the whole sign-off run are still to come.
+The design is not signed off. The flow runs from the RTL to a routed GDS; the
+first whole sign-off run and the open targets are listed in
+[signoff/pending](signoff/pending). RTL freeze has not been declared, so the
+outline below is not yet frozen.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, `func`, slow corner | no negative slack | +73.3 ps after placement, ideal clocks | 003, `ec59ee4` |
-| setup and hold, both modes, slow and fast corners, extracted | no negative slack | not measured (no clock tree or routing yet) | |
+| setup, `func`, slow corner | no negative slack | +2.4 ps routed, the flow's extraction | 004, `7fa55d7` |
+| hold, `func`, fast corner | no negative slack | +5.0 ps routed, the flow's extraction | 004, `7fa55d7` |
+| setup and hold, both modes, sign-off extraction | no negative slack | not yet measured by sign-off | |
 | merge rate, sustained workload | 1000 records per 1000 cycles | 1001 | 002, `b439d50` |
 | utilization at the floorplan, aspect | 54%, at most 1.3 | 54.00%, 1.001 (266.5 x 266.8 um core) | 003, `ec59ee4` |
-| flops behind clock gates | at least 90% | 99.8% of 26,985 in the synthesized netlist | 003, `ec59ee4` |
-| SLVT cells | at most 32% | 0% in synthesis; placement repair not counted | 003, `ec59ee4` |
-| `core_clk` skew with macro clock delay | 80 ps | not measured | |
-| insertion delay, `core_clk` and `reg_clk` | 350 ps, 420 ps | not measured | |
-| hold buffers | under 10% of cell area | not measured | |
+| flops behind clock gates | at least 90% | 99.8% of 26,985 | 004, `7fa55d7` |
+| SLVT cells | at most 32% | 3.4% of 109,706 | 004, `7fa55d7` |
+| `core_clk` skew with macro clock delay | 80 ps | 55.9 ps | 004, `7fa55d7` |
+| insertion delay, `core_clk` | 350 ps | 424.4 ps (open) | 004, `7fa55d7` |
+| insertion delay, `reg_clk` | 420 ps | 374.4 ps | 004, `7fa55d7` |
+| hold buffers | under 10% of cell area | 6.2% (1,119 um2) | 004, `7fa55d7` |
 | idle standard-cell power | at most 15% of full load | not measured | |
 | static IR drop | 3% per rail | not measured | |
 | cell count | about 48,000 | 84,246 (open: see run 001) | 001, `f023421` |
@@ -60,7 +64,8 @@ the floorplan and scan check, and the scan shift simulation. The flow runs to
 the legalized placement rather than stopping at global placement, because the
 keep-outs around the macros are only honoured once cells are legalized.
 
-Other targets: `make place` (the flow through placement), `make picture`,
+Other targets: `make place` (the flow through placement), `make final` (the
+flow to the GDS), `make clock-report`, `make picture` and `make picture-final`,
 `make scan-sim`, `make reset-sim` and `make reset-sim-place` (the four-state
 reset simulation on the RTL and on the placed netlist). Results go under
 `build/`, which may be a link to a cache folder.
