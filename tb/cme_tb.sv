@@ -1079,6 +1079,28 @@ module cme_tb;
     place_runs(8'h3F, 0, 0);
   endfunction
 
+  // every other run is one island of full blocks in a gap between two blocks of the long run
+  function automatic void make_island_rate_merge(int runs, int long_run, int most_blocks);
+    begin_build(runs, 0);
+    for (int r = 0; r <= runs; r++) begin
+      if (r == long_run) begin
+        continue;
+      end
+      for (int s = 0; s < 8; s++) begin
+        sec_count[s] = (s == long_run) ? 128 * (1 + tpick(most_blocks)) : 0;
+      end
+      make_section(10, 0, 0, 0, 0);
+      if (r == runs) begin
+        break;
+      end
+      for (int s = 0; s < 8; s++) begin
+        sec_count[s] = (s == r) ? 128 * (1 + tpick(2)) : 0;
+      end
+      make_section(10, 0, 0, 0, 0);
+    end
+    place_runs(8'h3F, 0, 0);
+  endfunction
+
   // a run made from captured output blocks and the passed blocks they name
   logic [47:0] prev_fence_addr [0:7];
   logic [47:0] prev_block_addr [0:7];

@@ -241,6 +241,7 @@
   localparam int OP_COMPARE_MERGE = 14;
   localparam int OP_ISLAND_MERGE = 15;
   localparam int OP_LATE_MERGE = 16;
+  localparam int OP_ISLAND_RATE_MERGE = 17;
 
   typedef struct packed {
     int op;
@@ -295,6 +296,7 @@
         OP_COMPARE_MERGE: make_compare_merge(command.a0, command.a1);
         OP_ISLAND_MERGE: make_island_merge(command.a0, command.a1, command.a2, command.a3);
         OP_LATE_MERGE: make_late_merge(command.a0, command.a1);
+        OP_ISLAND_RATE_MERGE: make_island_rate_merge(command.a0, command.a1, command.a2);
         default: fail("unknown bench command");
       endcase
       void'(command_q.pop_front());
@@ -329,6 +331,10 @@
 
   task automatic build_late_merge(int runs, int late_run);
     call(OP_LATE_MERGE, runs, late_run);
+  endtask
+
+  task automatic build_island_rate_merge(int runs, int long_run, int most_blocks);
+    call(OP_ISLAND_RATE_MERGE, runs, long_run, most_blocks);
   endtask
 
   task automatic send_merge(bit junk);
@@ -392,6 +398,22 @@
     call(OP_CHECK, int'(addr), expected, mask);
   endtask
 
+  // tokens at the ports from a job's first write beat to its last write beat or passed descriptor
+  function automatic int job_tokens(int serial);
+    int tokens;
+    tokens = stat_wr[serial % 256];
+    foreach (pass_job[i]) begin
+      if (pass_job[i] == serial && pass_cycle[i] >= stat_first_wr[serial % 256]) begin
+        tokens++;
+      end
+    end
+    return tokens;
+  endfunction
+
+  function automatic int job_cycles(int serial);
+    return stat_last_tok[serial % 256] - stat_first_wr[serial % 256] + 1;
+  endfunction
+
   // sustained workload
   task automatic test_workload();
     int first_serial;
@@ -399,7 +421,6 @@
     int cycles;
     int total_tokens;
     int total_cycles;
-    int job;
     power_up();
     first_serial = job_serial;
 
@@ -437,14 +458,8 @@
     total_tokens = 0;
     total_cycles = 0;
     for (int j = first_serial; j < first_serial + 3; j++) begin
-      job = j % 256;
-      tokens = stat_wr[job];
-      foreach (pass_job[i]) begin
-        if (pass_job[i] == j && pass_cycle[i] >= stat_first_wr[job]) begin
-          tokens++;
-        end
-      end
-      cycles = stat_last_tok[job] - stat_first_wr[job] + 1;
+      tokens = job_tokens(j);
+      cycles = job_cycles(j);
       $display("workload job %0d: %0d tokens in %0d cycles", j - first_serial, tokens, cycles);
       if (tokens < cycles) begin
         fail($sformatf("workload job %0d below one record a cycle: %0d tokens in %0d cycles", j - first_serial, tokens, cycles));
@@ -478,6 +493,9 @@
   // pass and fetch mixes, remerge, bottom-level drops and buffer timing
   task automatic test_mixes();
     logic [63:0] middle;
+    int long_blocks;
+    int tokens;
+    int cycles;
     power_up();
 
     // islands of overlap in a long run
@@ -553,6 +571,27 @@
       build_late_merge(MAX_RUNS, late_run);
       send_merge(0);
       wait_quiet();
+    end
+
+    // islands of full blocks, with up to two passed blocks of the long run
+    // between them, merge at full rate; +long_blocks=4 allows three in a row,
+    // after which the long run's next fetch is decided too late for full rate
+    if (!$value$plusargs("long_blocks=%d", long_blocks)) begin
+      long_blocks = 3;
+    end
+    for (int most = 2; most <= long_blocks; most++) begin
+      for (int long_run = 1; long_run < MAX_RUNS; long_run++) begin
+        alloc_restart(30000);
+        build_island_rate_merge(MAX_RUNS, long_run, most);
+        send_merge(0);
+        wait_quiet();
+        tokens = job_tokens(job_serial - 1);
+        cycles = job_cycles(job_serial - 1);
+        if (tokens < cycles) begin
+          fail($sformatf("islands around run %0d with up to %0d long-run blocks between them: %0d tokens in %0d cycles",
+                         long_run, most, tokens, cycles));
+        end
+      end
     end
 
     // one run above bottom level passes whole
