@@ -18,3 +18,6 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, 
 SIM = poppy sim
 SIM_BENCH = $(SIM) --threads 1 --seed {seed} -f {files} --top {top}
 SIM_NETLIST = -nospecify
+
+# switching activity of one window as SAIF, with the run stopped at the window's end
+SIM_ACTIVITY = --activity {activity} --activity-scope {scope} --activity-from {start_ps} -timeout {end_ps}
