@@ -40,11 +40,11 @@ STAGE_BEFORE_6_cts = $(FLOW_BUILD)/5_place.odb
 STAGE_BEFORE_7_route = $(FLOW_BUILD)/6_cts.odb
 STAGE_BEFORE_8_final = $(FLOW_BUILD)/7_route.odb
 STAGE_INPUTS_8_final = flow/merge_gds.py
-FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl,$(wildcard flow/*.tcl))
+FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl flow/idle_power.tcl,$(wildcard flow/*.tcl))
 
 .PHONY: all synth floorplan pdn gpl place cts route final picture picture-final early check-floorplan clock-report ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
-.PHONY: scan-sim reset-sim reset-sim-place
+.PHONY: scan-sim reset-sim reset-sim-place idle-power
 
 all: place
 
@@ -170,6 +170,12 @@ reset-sim:
 reset-sim-place: $(SIM_BUILD)/$(SIM_STAGE).v
 	python3 scripts/reset_sim.py --simulator '$(SIM_BENCH)' --runs $(RUNS) --netlist $< \
 	    --netlist-options='$(SIM_NETLIST)' --cells $(CELL_MODELS) --out $(SIM_BUILD)/reset_$(SIM_STAGE)
+
+# standard-cell power of the idle run against the sustained workload, on the final netlist
+idle-power: $(FLOW_BUILD)/8_final.odb
+	python3 scripts/idle_power.py --design $< --netlist $(FLOW_BUILD)/8_final.v --spef $(FLOW_BUILD)/8_final.spef \
+	    --cells $(CELL_MODELS) --simulator '$(SIM_BENCH)' --netlist-options='$(SIM_NETLIST)' \
+	    --activity-options='$(SIM_ACTIVITY)' --power-tool '$(PNR)' --out $(FLOW_BUILD)/power
 
 # checks of a placed stage before routing
 PLACED_STAGE ?= 5_place
