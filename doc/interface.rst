@@ -149,6 +149,7 @@ A malformed header or beat is discarded, counted in ``MALFORMED_BEATS``, sets
 ``EVENTS.MALFORMED``, and ends the job at once: no read is issued, and a
 job-end descriptor with the malformed flag is sent. Its tag is bits 119:112
 of the job's header beat as sent, also when the header itself is malformed.
+Its type bit follows the header's kind, and its result fields are zero.
 The intake then waits for a header again.
 
 Read requests
@@ -183,7 +184,9 @@ entry is one beat per file, file ``i`` at the table address plus ``32 * i``,
 min key in bits 127:0 and max key in bits 255:128; tables are requested in
 requests of up to 16 beats.
 
-The epoch advances at every job start and at every core reset. After any
+A request stays on the port unchanged until it is accepted, and requests
+leave at most one every second cycle. The epoch advances at every job start and
+at every core reset. After any
 reset of the core the block issues no read request for 1024 ``core_clk``
 cycles (the drain window), and every return beat offered in that time is
 accepted and discarded.
@@ -203,6 +206,9 @@ An accepted beat is discarded, and counted, when:
 * its epoch differs from the current epoch (``STALE_BEATS``, ``EVENTS.STALE``);
 * its stream has no beat outstanding, or is not a stream of the table above
   (``EXCESS_BEATS``, ``EVENTS.EXCESS``).
+
+A beat with an old epoch counts only as stale. After a power-up reset the
+epoch is 0 again, so beats of a cut job that carry epoch 0 count as excess.
 
 A fence beat is stored in four cycles. ``rd_ret_ready`` goes low while a fence
 beat waits for its run's fence bank, so fence entries are stored whatever the
@@ -275,8 +281,8 @@ level passes. Every other block is fetched.
 The records of the job leave in merge order, with these changes:
 
 * Pad slots are dropped.
-* A record that is not after the previous record of its own run in merge order
-  is dropped, counted in ``ORDER_ERRORS`` and sets ``EVENTS.ORDER`` and the
+* A record that is not after the previous record kept from its own run in
+  merge order is dropped, counted in ``ORDER_ERRORS`` and sets ``EVENTS.ORDER`` and the
   job-end order flag.
 * A record whose key equals the key of the record that left before it (among
   records, after the steps above) is a shadowed version and is dropped.

@@ -115,10 +115,22 @@ Packer
 The four output macros form a ring of 64-slot halves. The open block takes one
 or two halves; a closed block streams out of its halves while the next block
 fills the following ones, so a read and a write never meet on one macro. A
+short block still holds a whole half until it has streamed out, so several
+short blocks closed by markers right after a block of more than 64 records
+stall the tree for some cycles (a stand-alone packer test ran such a mix at
+0.76 to 0.79 tokens a cycle). A block passes only when it meets no other run,
+so such stretches follow at least one full fetched block in practice. A
 marker closes the open block (when it holds a record), and the next block opens
 at once in the next free half, so a passed block costs one cycle. The end of
 run closes the last block, after which the packer signals the job's end to the
 intake with its record count.
+
+Scorer
+~~~~~~
+
+The scorer compares one candidate with one next-level file a cycle, with the
+128-bit compares pipelined, so a score job of 64 by 64 files takes about
+4,500 cycles after its tables are loaded.
 
 Prefetch pairs
 ~~~~~~~~~~~~~~
