@@ -1040,6 +1040,61 @@ module cme_tb;
     place_runs(8'h3F, 10, 0);
   endfunction
 
+  // each cluster puts records that differ only in one or two random nibbles
+  // of key and bits 63:0 into two runs, mostly the two inputs of one node,
+  // so that the newer of two versions leaves whichever run holds it
+  function automatic void make_nibble_merge(int runs, int clusters);
+    logic [191:0] base;
+    logic [191:0] order;
+    logic [15:0] top;
+    int high;
+    int low;
+    int first;
+    int second;
+    int bit_high;
+    int bit_low;
+    logic [31:0] value;
+    logic [3:0] nibble [0:3];
+    begin_build(runs, 0);
+    top = 16'(tpick(4096));
+    for (int c = 0; c < clusters; c++) begin
+      base = {top + 16'(c), trand64(), trand64(), 48'(trand64())};
+      base[7:0] = 8'h80;
+      high = 2 + tpick(42);
+      low = (high > 2 && tchance(50)) ? 2 + tpick(high - 2) : high;
+      if (tchance(50)) begin
+        first = 2 * tpick(runs / 2);
+        second = first + 1;
+      end else begin
+        first = tpick(runs);
+        second = (first + 1 + tpick(runs - 1)) % runs;
+      end
+      for (int n = 0; n < 2; n++) begin
+        value = trand();
+        nibble[n] = value[3:0];
+        nibble[n + 2] = value[7:4];
+        if (value[8]) begin
+          // the two nibbles differ in a higher and a lower bit in opposite directions
+          bit_high = 1 + tpick(3);
+          bit_low = tpick(bit_high);
+          nibble[n][bit_high] = value[9];
+          nibble[n + 2][bit_high] = !value[9];
+          nibble[n][bit_low] = !value[9];
+          nibble[n + 2][bit_low] = value[9];
+        end
+      end
+      order = base;
+      order[4 * high +: 4] = nibble[0];
+      order[4 * low +: 4] = nibble[1];
+      run_recs[first].push_back({order[191:64], trand64(), ~order[63:0]});
+      order = base;
+      order[4 * high +: 4] = nibble[2];
+      order[4 * low +: 4] = nibble[3];
+      run_recs[second].push_back({order[191:64], trand64(), ~order[63:0]});
+    end
+    place_runs(8'h3F, 0, 0);
+  endfunction
+
   // one run spans the job and every other run sits on an island inside it
   function automatic void make_island_merge(int runs, int long_run, int short_pct, int pattern);
     logic [31:0] value;

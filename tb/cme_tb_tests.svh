@@ -242,6 +242,7 @@
   localparam int OP_ISLAND_MERGE = 15;
   localparam int OP_LATE_MERGE = 16;
   localparam int OP_ISLAND_RATE_MERGE = 17;
+  localparam int OP_NIBBLE_MERGE = 18;
 
   typedef struct packed {
     int op;
@@ -297,6 +298,7 @@
         OP_ISLAND_MERGE: make_island_merge(command.a0, command.a1, command.a2, command.a3);
         OP_LATE_MERGE: make_late_merge(command.a0, command.a1);
         OP_ISLAND_RATE_MERGE: make_island_rate_merge(command.a0, command.a1, command.a2);
+        OP_NIBBLE_MERGE: make_nibble_merge(command.a0, command.a1);
         default: fail("unknown bench command");
       endcase
       void'(command_q.pop_front());
@@ -335,6 +337,10 @@
 
   task automatic build_island_rate_merge(int runs, int long_run, int most_blocks);
     call(OP_ISLAND_RATE_MERGE, runs, long_run, most_blocks);
+  endtask
+
+  task automatic build_nibble_merge(int runs, int clusters);
+    call(OP_NIBBLE_MERGE, runs, clusters);
   endtask
 
   task automatic send_merge(bit junk);
@@ -547,6 +553,14 @@
     build_compare_merge(MAX_RUNS, 1500);
     send_merge(0);
     build_compare_merge(2 + tpick(MAX_RUNS - 1), 800);
+    send_merge(0);
+    wait_quiet();
+
+    // neighbours in merge order that differ in one or two nibbles, at every node
+    alloc_restart(30000);
+    build_nibble_merge(MAX_RUNS, 6000);
+    send_merge(0);
+    build_nibble_merge(MAX_RUNS - 1, 2000);
     send_merge(0);
     wait_quiet();
 
