@@ -115,7 +115,7 @@ foreach entry $memories {
   set pin_box [[$inst findITerm clk] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set name memory_clock_[string map {. _ [ _ ] _} [$inst getName]]
+  set name memory_clock_[string map {\\ {} . _ [ _ ] _} [$inst getName]]
   set buffer [odb::dbInst_create $block $memory_buffer $name]
   # instance and net need different names, or the written netlist declares one name twice
   set buffer_net [odb::dbNet_create $block ${name}_net]

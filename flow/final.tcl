@@ -79,10 +79,20 @@ tee -file $report -append -quiet [list puts [format "SLVT cells %d of %d, %.1f %
 # GDS of the design and its cells. The memories come with no layout, so
 # their cells stay empty, as in the platform's own flow.
 set cell_gds [lmap vt $vt_flavours {string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+
+# The DEF reader places a mirrored row's cells by their LEF size, so every
+# cell LEF must be read with the DEF, or flipped rows land one row low.
+set cell_lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt $vt_flavours {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend cell_lefs $platform/lef/$master.lef
+}
 exec klayout -zz -r $flow_dir/merge_gds.py \
   -rd design=$build/8_final.def \
   -rd technology_file=$platform/KLayout/asap7.lyt \
-  -rd lef_files=$platform/lef/asap7_tech_1x_201209.lef \
+  -rd lef_files=[join $cell_lefs] \
   -rd cell_files=[join $cell_gds] \
   -rd empty_cells=fakeram.* \
   -rd output=$build/8_final.gds >@ stdout 2>@ stderr
