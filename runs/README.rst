@@ -15,7 +15,11 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 002  skewed workload rate      b439d50  RTL bench  rate 1001
 003  first placement, 8 runs   f023421  placement  +43.5       0                                48,346
 003  first placement, 6 runs   ec59ee4  placement  +73.3       0                                39,261
+004  first route and GDS       7fa55d7  GDS        +2.4        0    +5.0     0     0            40,904
+005  equivalence proved        909405d  placement  exit 0, 21 s
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire
-estimates, before any repair.
+estimates, before any repair. The routed figures of run 004 are the flow's own,
+with its extraction: setup at the slow corner, hold at the fast corner, global
+route overflow and router DRC markers.
