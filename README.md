@@ -30,7 +30,7 @@ outline below is not yet frozen.
 | insertion delay, `core_clk` | 350 ps | 424.4 ps (open) | 004, `7fa55d7` |
 | insertion delay, `reg_clk` | 420 ps | 374.4 ps | 004, `7fa55d7` |
 | hold buffers | under 10% of cell area | 6.2% (1,119 um2) | 004, `7fa55d7` |
-| idle standard-cell power | at most 15% of full load | not measured | |
+| idle standard-cell power | at most 15% of full load | 6.4% (1.583 of 24.824 mW) | 006, `a789451` |
 | static IR drop | 3% per rail | not measured | |
 | cell count | about 48,000 | 84,246 (open: see run 001) | 001, `f023421` |
 
