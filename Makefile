@@ -42,7 +42,7 @@ STAGE_BEFORE_8_final = $(FLOW_BUILD)/7_route.odb
 STAGE_INPUTS_8_final = flow/merge_gds.py
 FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl flow/idle_power.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: all synth floorplan pdn gpl place cts route final picture picture-final early check-floorplan clock-report ci clean FORCE
+.PHONY: all synth floorplan pdn gpl place cts route final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
 .PHONY: scan-sim reset-sim reset-sim-place idle-power
 
@@ -184,6 +184,20 @@ early: $(FLOW_BUILD)/$(PLACED_STAGE).def
 
 check-floorplan: $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/$(PLACED_STAGE).def
 	python3 scripts/check_floorplan.py $^
+
+# Every result from the committed files to the GDS, the whole sign-off and the
+# own checks of the targets that sign-off does not measure. Each check runs even
+# when one before it fails, and the summary lists every verdict.
+OWN_CHECKS = clock-report idle-power check-floorplan scan-sim reset-sim reset-sim-place
+signoff: final
+	@mkdir -p build/signoff
+	-signoff run signoff/cme.toml --out build/signoff/cme -j $(THREADS) | tee build/signoff/cme.log
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check PLACED_STAGE=8_final SIM_STAGE=8_final || failed="$$failed $$check"; \
+	done; \
+	tail -1 build/signoff/cme.log; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
 
 # the checks of every landing; the whole sign-off is make signoff, outside CI
 ci:
