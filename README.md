@@ -64,10 +64,16 @@ the floorplan and scan check, and the scan shift simulation. The flow runs to
 the legalized placement rather than stopping at global placement, because the
 keep-outs around the macros are only honoured once cells are legalized.
 
+`make signoff` rebuilds every result from the committed files to the GDS, runs
+the whole sign-off and then the own checks of the targets that sign-off does
+not measure (clock report, idle power, floorplan and scan, scan shift, and the
+four-state reset simulation on the RTL and on the final netlist). It runs
+outside CI and takes about an hour.
+
 Other targets: `make place` (the flow through placement), `make final` (the
 flow to the GDS), `make clock-report`, `make picture` and `make picture-final`,
 `make scan-sim`, `make reset-sim` and `make reset-sim-place` (the four-state
-reset simulation on the RTL and on the placed netlist). Results go under
+reset simulation on the RTL and on the placed netlist), and `make idle-power`. Results go under
 `build/`, which may be a link to a cache folder.
 
 ## Layout of the repository
