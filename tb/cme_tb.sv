@@ -1156,6 +1156,29 @@ module cme_tb;
     place_runs(8'h3F, 0, 0);
   endfunction
 
+  // one run of the most blocks a job allows, one record and pads in each
+  function automatic void make_long_run(int blocks);
+    logic [255:0] word;
+    logic [255:0] rec;
+    logic [47:0] addr;
+    begin_build(1, 0);
+    addr = alloc_words(blocks * 128, 128);
+    g_fence_addr[0] = alloc_words((blocks + 3) / 4, 1);
+    for (int j = 0; j < blocks; j++) begin
+      rec = new_record(next_key(0), 5);
+      mem[word_of(addr) + 128 * j] = rec;
+      for (int s = 1; s < 128; s++) begin
+        mem[word_of(addr) + 128 * j + s] = '1;
+      end
+      word = mem[word_of(g_fence_addr[0]) + j / 4];
+      word[64 * (j % 4) +: 64] = rec[255:192];
+      mem[word_of(g_fence_addr[0]) + j / 4] = word;
+      g_last[0] = rec[255:192];
+    end
+    g_block_addr[0] = addr;
+    g_blocks[0] = blocks;
+  endfunction
+
   // a run made from captured output blocks and the passed blocks they name
   logic [47:0] prev_fence_addr [0:7];
   logic [47:0] prev_block_addr [0:7];

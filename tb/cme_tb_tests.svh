@@ -243,6 +243,7 @@
   localparam int OP_LATE_MERGE = 16;
   localparam int OP_ISLAND_RATE_MERGE = 17;
   localparam int OP_NIBBLE_MERGE = 18;
+  localparam int OP_LONG_RUN = 19;
 
   typedef struct packed {
     int op;
@@ -299,6 +300,7 @@
         OP_LATE_MERGE: make_late_merge(command.a0, command.a1);
         OP_ISLAND_RATE_MERGE: make_island_rate_merge(command.a0, command.a1, command.a2);
         OP_NIBBLE_MERGE: make_nibble_merge(command.a0, command.a1);
+        OP_LONG_RUN: make_long_run(command.a0);
         default: fail("unknown bench command");
       endcase
       void'(command_q.pop_front());
@@ -341,6 +343,10 @@
 
   task automatic build_nibble_merge(int runs, int clusters);
     call(OP_NIBBLE_MERGE, runs, clusters);
+  endtask
+
+  task automatic build_long_run(int blocks);
+    call(OP_LONG_RUN, blocks);
   endtask
 
   task automatic send_merge(bit junk);
@@ -607,6 +613,12 @@
         end
       end
     end
+
+    // a run of 256 blocks, the most a job takes, passes whole
+    alloc_restart(33000);
+    build_long_run(256);
+    send_merge(0);
+    wait_quiet();
 
     // one run above bottom level passes whole
     alloc_restart(10000);
@@ -992,6 +1004,24 @@
         check_registers();
       end
     end
+    set_defaults();
+    wait_quiet();
+
+    // descriptors held while a job of five rebuilt blocks ends, so that its
+    // job end meets a full descriptor queue
+    desc_hold = 1;
+    start_build(2, 0);
+    set_counts(300, 290, 0, 0, 0, 0, 0, 0);
+    gen_section(30, 0, 0, 0, 0);
+    gen_place(8'h03, 0, 0);
+    send_merge(0);
+    while (exp_wr.size() > 0 || !in_flight) begin
+      @(posedge core_clk);
+    end
+    tick(200);
+    desc_hold = 0;
+    wait_quiet();
+    check_registers();
     finish_test();
   endtask
 
