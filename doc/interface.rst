@@ -218,8 +218,9 @@ the interface allows it to go low in any cycle.
 
 Full rate holds when the first beat of a request is offered at most 32 cycles
 after the request is accepted, the beats of a request follow on consecutive
-cycles, ``rd_req_ready``, ``wr_ready`` and ``desc_ready`` stay high, and every
-fetched block is full (128 records, no pad).
+cycles, ``rd_req_ready``, ``wr_ready`` and ``desc_ready`` stay high, every
+fetched block is full (128 records, no pad), and no run has more than six
+passed blocks in a row between two fetched blocks.
 
 Write stream
 ------------

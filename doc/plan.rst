@@ -132,6 +132,16 @@ The scorer compares one candidate with one next-level file a cycle, with the
 128-bit compares pipelined, so a score job of 64 by 64 files takes about
 4,500 cycles after its tables are loaded.
 
+Order queue
+~~~~~~~~~~~
+
+Each unpacker's order queue holds eight decisions. The gate decides a run's
+next fetch only when the queue has room, so a stretch of passed blocks ahead
+of it delays the fetch. With eight entries a run can have six passed blocks in
+a row between two fetched blocks and still keep full rate. With four entries,
+three passed blocks in a row already cost 40 or more cycles, because the next
+block's fetch left too late to cover the return latency.
+
 Prefetch pairs
 ~~~~~~~~~~~~~~
 

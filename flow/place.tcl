@@ -4,6 +4,8 @@ source [file dirname [info script]]/common.tcl
 # slow corner, with the derates and uncertainty of the constraints
 estimate_parasitics -placement
 
+# every port gets its own buffer beside the pin
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 estimate_parasitics -placement

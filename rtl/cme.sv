@@ -304,7 +304,7 @@ module cme
   logic order_last;
   logic [7:0] order_block;
   logic [63:0] order_fence;
-  logic [RUNS-1:0][2:0] order_space;
+  logic [RUNS-1:0][3:0] order_space;
 
   cme_gate #(
     .RUNS(RUNS)

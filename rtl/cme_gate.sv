@@ -23,7 +23,7 @@ module cme_gate #(
   output logic order_last,
   output logic [7:0] order_block,
   output logic [63:0] order_fence,
-  input  logic [RUNS-1:0][2:0] order_space,
+  input  logic [RUNS-1:0][3:0] order_space,
   output logic count_fetched,
   output logic busy
 );
@@ -206,7 +206,7 @@ module cme_gate #(
     assign current[r] = current_stored;
 
     assign eligible[r] = walking && walk_left[r] != '0
-                         && fetch_space[r] > in_flight[r] && order_space[r] > in_flight[r];
+                         && fetch_space[r] > in_flight[r] && order_space[r] > 4'(in_flight[r]);
   end
 
   assign all_loaded = &loaded;

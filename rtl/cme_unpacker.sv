@@ -13,7 +13,7 @@ module cme_unpacker
   input  logic order_last,
   input  logic [7:0] order_block,
   input  logic [63:0] order_fence,
-  output logic [2:0] order_space,
+  output logic [3:0] order_space,
   output logic read_request,
   input  logic read_grant,
   input  logic [255:0] read_data,
@@ -25,7 +25,7 @@ module cme_unpacker
   output logic busy
 );
 
-  localparam int ORDER_DEPTH = 4;
+  localparam int ORDER_DEPTH = 8;
   localparam int TOKEN_DEPTH = 3;
 
   localparam logic [1:0] ITEM_NONE = 2'd0;
@@ -38,9 +38,9 @@ module cme_unpacker
   logic [ORDER_DEPTH-1:0] entry_last;
   logic [ORDER_DEPTH-1:0][7:0] entry_block;
   logic [ORDER_DEPTH-1:0][63:0] entry_fence;
-  logic [2:0] order_write;
-  logic [2:0] order_issue;
-  logic [2:0] order_retire;
+  logic [3:0] order_write;
+  logic [3:0] order_issue;
+  logic [3:0] order_retire;
 
   for (genvar index = 0; index < ORDER_DEPTH; index++) begin : g_entry
     logic entry_load;
@@ -50,7 +50,7 @@ module cme_unpacker
     logic [7:0] stored_block;
     logic [63:0] stored_fence;
 
-    assign entry_load = order_valid && order_write[1:0] == 2'(index);
+    assign entry_load = order_valid && order_write[2:0] == 3'(index);
 
     cme_clock_gate u_entry_gate (
       .clk(clk),
@@ -106,8 +106,8 @@ module cme_unpacker
   assign reserved = 3'(token_count) - 3'(leaf_valid) + 3'(stage1_item != ITEM_NONE) + 3'(stage2_item != ITEM_NONE);
   assign room = reserved < 3'(TOKEN_DEPTH);
   assign head_present = order_issue != order_write;
-  assign head_pass = entry_pass[order_issue[1:0]];
-  assign head_last = entry_last[order_issue[1:0]];
+  assign head_pass = entry_pass[order_issue[2:0]];
+  assign head_last = entry_last[order_issue[2:0]];
 
   // a job's first record waits for a full ring, so that a run which turns out
   // to supply most records does not start behind the other runs' first requests
@@ -129,7 +129,7 @@ module cme_unpacker
   logic keep_record;
   logic token_write;
   logic [TOKEN_BITS-1:0] token_new;
-  logic [1:0] retire_index;
+  logic [2:0] retire_index;
 
   assign record = read_data;
   assign pad = &record;
@@ -160,7 +160,7 @@ module cme_unpacker
 
   assign after = !prev_valid || rank_greater(rank, prev_rank);
   assign keep_record = stage2_item == ITEM_RECORD && !pad && after;
-  assign retire_index = order_retire[1:0];
+  assign retire_index = order_retire[2:0];
 
   always_comb begin
     token_new = {KIND_RECORD, record};
@@ -184,7 +184,7 @@ module cme_unpacker
       order_write <= '0;
       order_issue <= '0;
       order_retire <= '0;
-      order_space <= 3'(ORDER_DEPTH);
+      order_space <= 4'(ORDER_DEPTH);
       active <= 1'b0;
       primed <= 1'b0;
       final_issued <= 1'b0;
@@ -198,7 +198,7 @@ module cme_unpacker
       count_order <= 1'b0;
     end else begin
       if (order_valid) begin
-        order_write <= order_write + 3'd1;
+        order_write <= order_write + 4'd1;
       end
 
       if (merge_start) begin
@@ -229,7 +229,7 @@ module cme_unpacker
         slot_count <= slot_count + 7'd1;
       end
       if (issue_record && slot_count == 7'd127 || issue_marker) begin
-        order_issue <= order_issue + 3'd1;
+        order_issue <= order_issue + 4'd1;
       end
 
       if (issue_record) begin
@@ -246,9 +246,9 @@ module cme_unpacker
       stage2_retire <= stage1_retire;
 
       if (stage2_retire) begin
-        order_retire <= order_retire + 3'd1;
+        order_retire <= order_retire + 4'd1;
       end
-      order_space <= order_space - 3'(order_valid) + 3'(stage2_retire);
+      order_space <= order_space - 4'(order_valid) + 4'(stage2_retire);
 
       count_order <= stage2_item == ITEM_RECORD && !pad && !after;
     end

@@ -593,11 +593,11 @@
       wait_quiet();
     end
 
-    // islands of full blocks, with up to two passed blocks of the long run
-    // between them, merge at full rate; +long_blocks=4 allows three in a row,
-    // after which the long run's next fetch is decided too late for full rate
+    // islands of full blocks, with up to six passed blocks of the long run
+    // between them, merge at full rate; with seven in a row the long run's
+    // next fetch is decided too late, which the interface allows
     if (!$value$plusargs("long_blocks=%d", long_blocks)) begin
-      long_blocks = 3;
+      long_blocks = 7;
     end
     for (int most = 2; most <= long_blocks; most++) begin
       for (int long_run = 1; long_run < MAX_RUNS; long_run++) begin
