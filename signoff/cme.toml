@@ -2,10 +2,14 @@ include = "signoff/cme.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's build folder; make signoff uses the default
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/8_final.def"
-gds = "build/flow/8_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/8_final.def"
+gds = "$flow/8_final.gds"
 
 [[mode]]
 name = "func"
