@@ -219,8 +219,8 @@ set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:*
 # North and south pins stay off the M5 straps, which would short them.
 set strap_exclusions {}
 for {set x $m5_strap_offset} {$x < $core_width} {set x [expr {$x + $m5_strap_pitch}]} {
-  set low [expr {max(0.0, $x - 0.1)}]
-  set high [expr {min($core_width, $x + 2 * $m5_strap_width + $m5_strap_spacing + 0.1)}]
+  set low [expr {max(0.0, $x - 0.3)}]
+  set high [expr {min($core_width, $x + 2 * $m5_strap_width + $m5_strap_spacing + 0.3)}]
   lappend strap_exclusions -exclude top:$low-$high -exclude bottom:$low-$high
 }
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2 {*}$strap_exclusions
