@@ -269,7 +269,7 @@ def check_chains(checks, design, stitched_required):
                       "not stitched yet, %d scan flops, %d flops kept off the chains" % (len(scan_flops), len(plain_flops)))
         return
 
-    def next_flops(net_name, depth=10):
+    def next_flops(net_name, depth=64):
         found = []
         for inst, pin in loads.get(net_name, []):
             master = components[inst][0]
@@ -281,7 +281,7 @@ def check_chains(checks, design, stitched_required):
                     found += next_flops(out, depth - 1)
         return found
 
-    def reaches_port(net_name, port, depth=10):
+    def reaches_port(net_name, port, depth=64):
         if port_nets.get(port) == net_name:
             return True
         for inst, pin in loads.get(net_name, []):
