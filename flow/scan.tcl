@@ -174,6 +174,7 @@ proc scan_stitch_chains {} {
   set chain_order [lsort -integer -index 0 $chain_order]
 
   set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set scan_enable [port_net $block scan_en]
   foreach entry $chain_order port_entry $inputs {
     set chain [lindex $chains [lindex $entry 1]]
@@ -218,7 +219,16 @@ proc scan_stitch_chains {} {
     [$gate findITerm Y] connect $gated
     $gate setLocation {*}[$last getLocation]
     $gate setPlacementStatus PLACED
-    $bterm connect $gated
+
+    # the port's own buffer, beside the pin
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port_index"]
+    set driven [odb::dbNet_create $block "scan_out_port_$port_index"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $driven
+    lassign [$bterm getFirstPinLocation] placed pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    $bterm connect $driven
   }
   utl::report "scan: $total flops stitched into $scan_chains chains of [lindex $sizes end] to [lindex $sizes 0]"
 }
