@@ -20,6 +20,7 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 006  idle power 6.4 %         a789451  GDS
 007  first whole sign-off      65582b4  sign-off   +39.7       0    +2.1     0     0            40,904
 008  order queue of eight      d413b2b  GDS        +7.4        0    +1.6     0     0            42,315
+009  second whole sign-off     d413b2b  sign-off   +20.1       0    +2.0     0     0            42,315
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

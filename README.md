@@ -8,31 +8,30 @@ descriptor, and writes rebuilt 4 KiB blocks toward the flash write path. A
 second job type scores candidate files by their overlap with the next level.
 It is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros.
 
-![routed layout, run 004](runs/004-final.png)
+![routed layout, run 008](runs/008-final.png)
 
-The design is not signed off. The flow runs from the RTL to a routed GDS; the
-first whole sign-off run and the open targets are listed in
-[signoff/pending](signoff/pending). RTL freeze has not been declared, so the
-outline below is not yet frozen.
+The design is not signed off. The flow runs from the RTL to a routed GDS, and
+the last whole sign-off run (run 009) passed 27 checks and failed one
+(electrical: slew and scan output buffers, fixed in the flow since and checked
+in run 010). Open targets are listed in [signoff/pending](signoff/pending). RTL
+freeze has not been declared, so the outline below is not yet frozen.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, `func`, slow corner | no negative slack | +2.4 ps routed, the flow's extraction | 004, `7fa55d7` |
-| hold, `func`, fast corner | no negative slack | +5.0 ps routed, the flow's extraction | 004, `7fa55d7` |
-| setup and hold, both modes, sign-off extraction | no negative slack | not yet measured by sign-off | |
+| setup and hold, both modes, slow and fast corners, 5% OCV | no negative slack | setup +20.1 ps, hold +2.0 ps (sign-off) | 009, `d413b2b` |
 | merge rate, sustained workload | 1000 records per 1000 cycles | 1001 | 002, `b439d50` |
-| utilization at the floorplan, aspect | 54%, at most 1.3 | 54.00%, 1.001 (266.5 x 266.8 um core) | 003, `ec59ee4` |
-| flops behind clock gates | at least 90% | 99.8% of 26,985 | 004, `7fa55d7` |
-| SLVT cells | at most 32% | 3.4% of 109,706 | 004, `7fa55d7` |
-| `core_clk` skew with macro clock delay | 80 ps | 55.9 ps | 004, `7fa55d7` |
-| insertion delay, `core_clk` | 350 ps | 424.4 ps (open) | 004, `7fa55d7` |
-| insertion delay, `reg_clk` | 420 ps | 374.4 ps | 004, `7fa55d7` |
-| hold buffers | under 10% of cell area | 6.2% (1,119 um2) | 004, `7fa55d7` |
+| utilization at the floorplan, aspect | 54%, at most 1.3 | 53.99%, 1.002 (270.6 x 271.1 um core) | 008, `d413b2b` |
+| flops behind clock gates | at least 90% | 99.8% of 28,785 | 008, `d413b2b` |
+| SLVT cells | at most 32% | 3.2% of 121,107 | 008, `d413b2b` |
+| `core_clk` skew with macro clock delay | 80 ps | 72.3 ps | 008, `d413b2b` |
+| insertion delay, `core_clk` | 350 ps | 432.9 ps (open) | 008, `d413b2b` |
+| insertion delay, `reg_clk` | 420 ps | 380.2 ps | 008, `d413b2b` |
+| hold buffers | under 10% of cell area | 6.3% (1,225 um2) | 008, `d413b2b` |
 | idle standard-cell power | at most 15% of full load | 6.4% (1.583 of 24.824 mW) | 006, `a789451` |
-| static IR drop | 3% per rail | not measured | |
-| cell count | about 48,000 | 84,246 (open: see run 001) | 001, `f023421` |
+| static IR drop | 3% per rail | 2.84%, from an assumed M9 bump array (estimate) | 009, `d413b2b` |
+| cell count | about 48,000 | 92,072 (open: see runs 001 and 008) | 009, `d413b2b` |
 
 Run records are in [runs/](runs/README.rst). Open items stand in
 [signoff/pending](signoff/pending).
