@@ -21,6 +21,7 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 007  first whole sign-off      65582b4  sign-off   +39.7       0    +2.1     0     0            40,904
 008  order queue of eight      d413b2b  GDS        +7.4        0    +1.6     0     0            42,315
 009  second whole sign-off     d413b2b  sign-off   +20.1       0    +2.0     0     0            42,315
+010  electrical recheck        4e90adb  GDS        +20.6       0    +5.0     0     0
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

@@ -12,8 +12,8 @@ It is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros.
 
 The design is not signed off. The flow runs from the RTL to a routed GDS, and
 the last whole sign-off run (run 009) passed 27 checks and failed one
-(electrical: slew and scan output buffers, fixed in the flow since and checked
-in run 010). Open targets are listed in [signoff/pending](signoff/pending). RTL
+(electrical: slew and scan output buffers). After the flow's fixes, run 010
+left 10 pins 4.6 ps over the slew limit and every port buffered. Open targets are listed in [signoff/pending](signoff/pending). RTL
 freeze has not been declared, so the outline below is not yet frozen.
 
 ## Targets
