@@ -156,5 +156,6 @@ Findings
      - high
      - Every unit holds the root enable while it has work, including the
        reset descriptor and the drain window. The return-ready register rises
-       on a seen return and opens the gate.
+       on a seen return and turns the root enable on, which every engine gate
+       takes since the root gate was folded into the leaf gates.
      - ``test=reset_core``

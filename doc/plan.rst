@@ -56,7 +56,7 @@ filter             ``cme_filter``      shadowed versions and tombstones
 block packer       ``cme_packer``      output ring, write stream, descriptors
 range scorer       ``cme_scorer``      key tables and the overlap count
 registers          ``cme_regs``        AXI4-Lite slave, counters, events
-clocks             ``cme_clocks``      ``reg_clk`` gate and phase, engine root gate
+clocks             ``cme_clocks``      ``reg_clk`` gate and phase, engine root enable
 clock gate         ``cme_clock_gate``  the wrapped ICG cell, test enable on ``scan_en``
 reset synchronizer ``cme_reset_sync``  two flip-flops on ``core_clk``
 memory wrappers    ``cme_sram_64x256``, the only modules that instantiate macros
@@ -175,8 +175,9 @@ full blocks.
 Internal interfaces
 -------------------
 
-Every engine unit takes ``clk`` (the engine clock behind the root gate),
-``rst`` (the synchronous core reset, active high) and ``scan_en``. The intake,
+Every engine unit takes ``clk`` (the ungated ``core_clk``), ``clk_on`` (the
+root enable), ``rst`` (the synchronous core reset, active high) and
+``scan_en``. The intake,
 the counters and the return-ready register also take ``clk_free``, the
 ungated ``core_clk``. A one-cycle pulse is written "pulse". ``RUNS`` is a
 parameter of every unit that needs it.
@@ -250,16 +251,19 @@ state that must still reach a port (reset descriptor, outstanding reads, the
 drain window, a block not yet streamed). The reader drives ``rd_ret_ready``
 from a register on ``clk_free`` that rises only when the engine wants returns
 or ``rd_ret_valid`` is seen, and the root enable includes that register, so a
-beat is never taken while the engine clock is stopped. The root enable is the
-OR of every ``busy``, ``rd_ret_ready`` and the core reset.
+beat is never taken while the engine's clocks are stopped. The root enable is
+the OR of every ``busy``, ``rd_ret_ready`` and the core reset.
 
 Clocks and resets
 -----------------
 
-``core_clk`` feeds three branches: the ungated branch (the intake, the
-counters, the return-ready register, the synchronizers, the phase flip-flop),
-the root gate of the engine, and the ``reg_clk`` gate. Below the root gate,
-leaf gates follow the register enables of every wide register group. Every
+``core_clk`` feeds the ungated registers (the intake, the counters, the
+return-ready register, the synchronizers, the phase flip-flop), the gates of
+the engine units and the ``reg_clk`` gate. The engine has no root gate of its
+own. Every leaf gate follows the register enable of a wide register group
+ANDed with the root enable, and each unit has one more gate, enabled by the
+root enable alone, for its other registers and its memories. There is
+therefore exactly one gate between the port and any engine register. Every
 gate is a ``cme_clock_gate``. Reset forces every gate open, so every
 flip-flop sees its synchronous reset.
 

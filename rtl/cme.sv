@@ -59,7 +59,7 @@ module cme
   logic core_rst;
   logic reg_rst;
   logic power_rst;
-  logic engine_clk;
+  logic engine_on;
   logic reg_clk;
   logic engine_enable;
 
@@ -81,7 +81,7 @@ module cme
     .reg_rst(reg_rst),
     .engine_enable(engine_enable),
     .scan_en(scan_en),
-    .engine_clk(engine_clk),
+    .engine_on(engine_on),
     .reg_clk(reg_clk),
     .power_rst(power_rst),
     .axi_phase(axi_phase)
@@ -140,8 +140,8 @@ module cme
   logic packer_busy;
   logic engine_pulses;
 
-  // A pulse register behind the root gate would hold its value if the gate closed under it,
-  // so the gate stays open while any counter pulse is high.
+  // A pulse register behind a gate that takes the root enable would hold its value if the gate closed under it,
+  // so the root enable stays on while any counter pulse is high.
   assign engine_pulses = count_records_in | count_records_out | count_dropped | count_passed | count_written | count_fetched | count_stale | count_excess | (|count_order) | merge_done | score_done | job_end_sent;
 
   assign engine_enable = job_busy | reader_busy | gate_busy | scorer_busy | (|pair_busy) | (|unpacker_busy) | tree_busy | filter_busy | packer_busy | rd_ret_ready | engine_pulses;
@@ -256,7 +256,8 @@ module cme
   cme_reader #(
     .RUNS(RUNS)
   ) u_reader (
-    .clk(engine_clk),
+    .clk(core_clk),
+    .clk_on(engine_on),
     .clk_free(core_clk),
     .rst(core_rst),
     .power_rst(power_rst),
@@ -309,7 +310,8 @@ module cme
   cme_gate #(
     .RUNS(RUNS)
   ) u_gate (
-    .clk(engine_clk),
+    .clk(core_clk),
+    .clk_on(engine_on),
     .rst(core_rst),
     .scan_en(scan_en),
     .merge_start(merge_start),
@@ -343,7 +345,8 @@ module cme
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     cme_prefetch_pair u_pair (
-      .clk(engine_clk),
+      .clk(core_clk),
+      .clk_on(engine_on),
       .rst(core_rst),
       .scan_en(scan_en),
       .write_offer(data_offer[2*pair+1:2*pair]),
@@ -362,7 +365,8 @@ module cme
     cme_unpacker #(
       .RUN(run)
     ) u_unpacker (
-      .clk(engine_clk),
+      .clk(core_clk),
+      .clk_on(engine_on),
       .rst(core_rst),
       .scan_en(scan_en),
       .merge_start(merge_start),
@@ -387,7 +391,8 @@ module cme
 
   // range scorer
   cme_scorer u_scorer (
-    .clk(engine_clk),
+    .clk(core_clk),
+    .clk_on(engine_on),
     .rst(core_rst),
     .scan_en(scan_en),
     .score_start(score_start),
@@ -413,7 +418,8 @@ module cme
   cme_merge_tree #(
     .RUNS(RUNS)
   ) u_tree (
-    .clk(engine_clk),
+    .clk(core_clk),
+    .clk_on(engine_on),
     .rst(core_rst),
     .scan_en(scan_en),
     .leaf_valid(leaf_valid),
@@ -428,7 +434,8 @@ module cme
   );
 
   cme_filter u_filter (
-    .clk(engine_clk),
+    .clk(core_clk),
+    .clk_on(engine_on),
     .rst(core_rst),
     .scan_en(scan_en),
     .merge_start(merge_start),
@@ -443,7 +450,8 @@ module cme
   );
 
   cme_packer u_packer (
-    .clk(engine_clk),
+    .clk(core_clk),
+    .clk_on(engine_on),
     .rst(core_rst),
     .scan_en(scan_en),
     .in_valid(filtered_valid),

@@ -4,7 +4,7 @@ module cme_clocks (
   input  logic reg_rst,
   input  logic engine_enable,
   input  logic scan_en,
-  output logic engine_clk,
+  output logic engine_on,
   output logic reg_clk,
   output logic power_rst,
   output logic axi_phase
@@ -24,13 +24,10 @@ module cme_clocks (
     axi_phase <= power_rst ? 1'b1 : ~axi_phase;
   end
 
-  // engine root gate
-  cme_clock_gate u_engine_gate (
-    .clk(core_clk),
-    .enable(engine_enable | core_rst),
-    .scan_en(scan_en),
-    .gated_clk(engine_clk)
-  );
+  // The engine's root enable has no gate of its own. Every gate of the
+  // engine units takes it into its enable, so one gate stands between the
+  // port and any engine register.
+  assign engine_on = engine_enable | core_rst;
 
   // reg_clk gate
   cme_clock_gate u_reg_gate (

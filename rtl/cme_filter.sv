@@ -2,6 +2,7 @@ module cme_filter
   import cme_pkg::*;
 (
   input  logic clk,
+  input  logic clk_on,
   input  logic rst,
   input  logic scan_en,
   input  logic merge_start,
@@ -14,6 +15,17 @@ module cme_filter
   output logic count_dropped,
   output logic busy
 );
+
+  // Registers and memories without a leaf gate of their own share the
+  // unit's gate, which passes the clock while the engine runs.
+  logic unit_clk;
+
+  cme_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(clk_on),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
 
   logic is_record;
   logic shadowed;
@@ -33,7 +45,7 @@ module cme_filter
 
   cme_clock_gate u_key_gate (
     .clk(clk),
-    .enable(is_record || rst),
+    .enable(clk_on & (is_record || rst)),
     .scan_en(scan_en),
     .gated_clk(key_clk)
   );
@@ -47,7 +59,7 @@ module cme_filter
 
   cme_clock_gate u_out_gate (
     .clk(clk),
-    .enable(in_valid || rst),
+    .enable(clk_on & (in_valid || rst)),
     .scan_en(scan_en),
     .gated_clk(out_clk)
   );
@@ -56,7 +68,7 @@ module cme_filter
     out_token <= in_token;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst || merge_start) begin
       last_valid <= 1'b0;
     end else if (is_record) begin
@@ -64,7 +76,7 @@ module cme_filter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       out_valid <= 1'b0;
       dropped <= 1'b0;
@@ -78,7 +90,7 @@ module cme_filter
   assign count_dropped = dropped;
 
   // The start pulse and the drop pulse must see an engine clock edge, so
-  // both keep the root gate open.
+  // both keep the root enable on.
   assign busy = merge_start || out_valid || dropped;
 
 endmodule

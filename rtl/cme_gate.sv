@@ -2,6 +2,7 @@ module cme_gate #(
   parameter int RUNS = 8
 ) (
   input  logic clk,
+  input  logic clk_on,
   input  logic rst,
   input  logic scan_en,
   input  logic merge_start,
@@ -27,6 +28,17 @@ module cme_gate #(
   output logic count_fetched,
   output logic busy
 );
+
+  // Registers and memories without a leaf gate of their own share the
+  // unit's gate, which passes the clock while the engine runs.
+  logic unit_clk;
+
+  cme_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(clk_on),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
 
   logic active;
   logic walking;
@@ -113,7 +125,7 @@ module cme_gate #(
     end
 
     cme_sram_256x64 u_fence (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(bank_enable),
       .write(bank_write),
       .address(bank_address),
@@ -121,7 +133,7 @@ module cme_gate #(
       .read_data(bank_read_data[r])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (rst) begin
         beat_count <= '0;
         store_left[r] <= '0;
@@ -151,7 +163,7 @@ module cme_gate #(
 
     cme_clock_gate u_hold_gate (
       .clk(clk),
-      .enable(hold_load || rst),
+      .enable(clk_on & (hold_load || rst)),
       .scan_en(scan_en),
       .gated_clk(hold_clk)
     );
@@ -177,7 +189,7 @@ module cme_gate #(
 
     cme_clock_gate u_low_gate (
       .clk(clk),
-      .enable(first || rst),
+      .enable(clk_on & (first || rst)),
       .scan_en(scan_en),
       .gated_clk(low_clk)
     );
@@ -190,7 +202,7 @@ module cme_gate #(
 
     cme_clock_gate u_current_gate (
       .clk(clk),
-      .enable(first || advance || rst),
+      .enable(clk_on & (first || advance || rst)),
       .scan_en(scan_en),
       .gated_clk(current_clk)
     );
@@ -238,7 +250,7 @@ module cme_gate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       active <= 1'b0;
       walking <= 1'b0;
@@ -288,7 +300,7 @@ module cme_gate #(
   // stage 1 to 2: capture the fence that ends the block
   logic p2_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (launch) begin
       p1_run <= launch_run;
       p1_block <= '0;
@@ -303,7 +315,7 @@ module cme_gate #(
 
   cme_clock_gate u_p2_gate (
     .clk(clk),
-    .enable(p1_valid || rst),
+    .enable(clk_on & (p1_valid || rst)),
     .scan_en(scan_en),
     .gated_clk(p2_clk)
   );
@@ -336,7 +348,7 @@ module cme_gate #(
 
   cme_clock_gate u_p3_gate (
     .clk(clk),
-    .enable(p2_valid || rst),
+    .enable(clk_on & (p2_valid || rst)),
     .scan_en(scan_en),
     .gated_clk(p3_clk)
   );

@@ -7,6 +7,7 @@ module cme_merge_node
   parameter bit OUT_REGISTER = 1'b1
 ) (
   input  logic clk,
+  input  logic clk_on,
   input  logic rst,
   input  logic scan_en,
   input  logic [1:0] in_valid,
@@ -17,6 +18,17 @@ module cme_merge_node
   input  logic [1:0] out_credit,
   output logic busy
 );
+
+  // Registers and memories without a leaf gate of their own share the
+  // unit's gate, which passes the clock while the engine runs.
+  logic unit_clk;
+
+  cme_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(clk_on),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
 
   localparam int CREDIT_BITS = $clog2(OUT_CREDITS + 1);
 
@@ -30,6 +42,7 @@ module cme_merge_node
       .DEPTH((side == 0) ? FIRST_DEPTH : SECOND_DEPTH)
     ) u_queue (
       .clk(clk),
+      .clk_on(clk_on),
       .rst(rst),
       .scan_en(scan_en),
       .in_valid(in_valid[side]),
@@ -108,7 +121,7 @@ module cme_merge_node
   assign pop[1] = ready && second_wins;
   assign winner = second_wins ? head_token[1] : head_token[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       credits <= CREDIT_BITS'(OUT_CREDITS);
     end else begin
@@ -124,7 +137,7 @@ module cme_merge_node
 
     cme_clock_gate u_out_gate (
       .clk(clk),
-      .enable(ready || rst),
+      .enable(clk_on & (ready || rst)),
       .scan_en(scan_en),
       .gated_clk(out_clk)
     );
@@ -133,7 +146,7 @@ module cme_merge_node
       out_token <= winner;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (rst) begin
         out_valid <= 1'b0;
       end else begin

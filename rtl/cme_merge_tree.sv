@@ -4,6 +4,7 @@ module cme_merge_tree
   parameter int RUNS = 8
 ) (
   input  logic clk,
+  input  logic clk_on,
   input  logic rst,
   input  logic scan_en,
   input  logic [RUNS-1:0] leaf_valid,
@@ -86,6 +87,7 @@ module cme_merge_tree
       .OUT_REGISTER(leaf == ROOT)
     ) u_node (
       .clk(clk),
+      .clk_on(clk_on),
       .rst(rst),
       .scan_en(scan_en),
       .in_valid(leaf_valid[2*leaf+1:2*leaf]),
@@ -112,6 +114,7 @@ module cme_merge_tree
       .OUT_REGISTER(node == ROOT)
     ) u_node (
       .clk(clk),
+      .clk_on(clk_on),
       .rst(rst),
       .scan_en(scan_en),
       .in_valid({node_valid[SECOND], node_valid[FIRST]}),

@@ -2,6 +2,7 @@ module cme_packer
   import cme_pkg::*;
 (
   input  logic clk,
+  input  logic clk_on,
   input  logic rst,
   input  logic scan_en,
   input  logic in_valid,
@@ -28,6 +29,17 @@ module cme_packer
   output logic busy
 );
 
+  // Registers and memories without a leaf gate of their own share the
+  // unit's gate, which passes the clock while the engine runs.
+  logic unit_clk;
+
+  cme_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(clk_on),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
   localparam int HALVES = 4;
   localparam int BEAT_SLOTS = 3;
   localparam int DESC_SLOTS = 4;
@@ -41,6 +53,7 @@ module cme_packer
     .DEPTH(ROOT_CREDITS)
   ) u_queue (
     .clk(clk),
+    .clk_on(clk_on),
     .rst(rst),
     .scan_en(scan_en),
     .in_valid(in_valid),
@@ -94,7 +107,7 @@ module cme_packer
   assign close_last = is_record ? fill : fill - 7'd1;
   assign next_half = open_half + {1'b0, close_last[6]} + 2'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       open_half <= '0;
       fill <= '0;
@@ -115,7 +128,7 @@ module cme_packer
 
   cme_clock_gate u_fence_gate (
     .clk(clk),
-    .enable(fence_load || rst),
+    .enable(clk_on & (fence_load || rst)),
     .scan_en(scan_en),
     .gated_clk(fence_clk)
   );
@@ -136,7 +149,7 @@ module cme_packer
 
   cme_clock_gate u_count_gate (
     .clk(clk),
-    .enable(count_load || rst),
+    .enable(clk_on & (count_load || rst)),
     .scan_en(scan_en),
     .gated_clk(count_clk)
   );
@@ -149,7 +162,7 @@ module cme_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       merge_done <= 1'b0;
     end else begin
@@ -183,13 +196,13 @@ module cme_packer
   assign block_done = (read_slot == block_last);
   assign half_done = block_done || (read_slot[5:0] == 6'd63);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (close) begin
       closed[closed_write] <= {open_half, close_last};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       closed_write <= '0;
       closed_read <= '0;
@@ -211,7 +224,7 @@ module cme_packer
 
   // A half is free again once its last read is issued. A write to it in the
   // next cycle changes the macro output only after the read data is captured.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       half_busy <= '0;
     end else begin
@@ -236,7 +249,7 @@ module cme_packer
     assign read_enable = issue && (read_half == 2'(half));
 
     cme_sram_64x256 u_output (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(write_enable || read_enable),
       .write(write_enable),
       .address(write_enable ? fill[5:0] : read_slot[5:0]),
@@ -250,7 +263,7 @@ module cme_packer
   logic pending_first;
   logic pending_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       read_pending <= 1'b0;
     end else begin
@@ -258,7 +271,7 @@ module cme_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (issue) begin
       pending_half <= read_half;
       pending_first <= (read_slot == 7'd0);
@@ -281,7 +294,7 @@ module cme_packer
 
     cme_clock_gate u_gate (
       .clk(clk),
-      .enable(slot_load || rst),
+      .enable(clk_on & (slot_load || rst)),
       .scan_en(scan_en),
       .gated_clk(slot_clk)
     );
@@ -298,7 +311,7 @@ module cme_packer
   assign beat_load = (beat_count != 3'd0) && (!wr_valid || wr_ready);
   assign beat_lookup = (4 * (RECORD_BITS + 2))'(beat);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       beat_write <= '0;
       beat_read <= '0;
@@ -319,7 +332,7 @@ module cme_packer
 
   cme_clock_gate u_wr_gate (
     .clk(clk),
-    .enable(beat_load || rst),
+    .enable(clk_on & (beat_load || rst)),
     .scan_en(scan_en),
     .gated_clk(wr_clk)
   );
@@ -334,7 +347,7 @@ module cme_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       wr_valid <= 1'b0;
       count_records_out <= 1'b0;
@@ -392,7 +405,7 @@ module cme_packer
 
     cme_clock_gate u_gate (
       .clk(clk),
-      .enable(first_here || second_here || rst),
+      .enable(clk_on & (first_here || second_here || rst)),
       .scan_en(scan_en),
       .gated_clk(slot_clk)
     );
@@ -410,7 +423,7 @@ module cme_packer
 
   assign desc_load = ((desc_count != 3'd0) || reset_pending) && (!desc_valid || desc_ready);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       desc_write <= '0;
       desc_read <= '0;
@@ -431,7 +444,7 @@ module cme_packer
 
   cme_clock_gate u_desc_gate (
     .clk(clk),
-    .enable(desc_load || rst),
+    .enable(clk_on & (desc_load || rst)),
     .scan_en(scan_en),
     .gated_clk(desc_clk)
   );
@@ -448,7 +461,7 @@ module cme_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       desc_valid <= 1'b0;
       reset_pending <= 1'b1;

@@ -1,5 +1,6 @@
 module cme_prefetch_pair (
   input  logic clk,
+  input  logic clk_on,
   input  logic rst,
   input  logic scan_en,
   input  logic [1:0] write_offer,
@@ -12,6 +13,17 @@ module cme_prefetch_pair (
   output logic [1:0] ring_full,
   output logic busy
 );
+
+  // Registers and memories without a leaf gate of their own share the
+  // unit's gate, which passes the clock while the engine runs.
+  logic unit_clk;
+
+  cme_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(clk_on),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
 
   // ring pointers, bit 6 tells a full ring from an empty one
   logic [1:0][6:0] write_pointer;
@@ -123,7 +135,7 @@ module cme_prefetch_pair (
   end
 
   cme_sram_64x256 u_macro0 (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(macro_enable[0]),
     .write(macro_write[0]),
     .address(macro_address[0]),
@@ -132,7 +144,7 @@ module cme_prefetch_pair (
   );
 
   cme_sram_64x256 u_macro1 (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(macro_enable[1]),
     .write(macro_write[1]),
     .address(macro_address[1]),
@@ -141,7 +153,7 @@ module cme_prefetch_pair (
   );
 
   // pointers and holding register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -175,7 +187,7 @@ module cme_prefetch_pair (
 
   cme_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(hold_take || rst),
+    .enable(clk_on & (hold_take || rst)),
     .scan_en(scan_en),
     .gated_clk(hold_clk)
   );
@@ -189,7 +201,7 @@ module cme_prefetch_pair (
 
   cme_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(read_last || rst),
+    .enable(clk_on & (read_last || rst)),
     .scan_en(scan_en),
     .gated_clk(capture_clk)
   );

@@ -4,6 +4,7 @@ module cme_reader
   parameter int RUNS = 8
 ) (
   input  logic clk,
+  input  logic clk_on,
   input  logic clk_free,
   input  logic rst,
   input  logic power_rst,
@@ -45,6 +46,17 @@ module cme_reader
   output logic busy
 );
 
+  // Registers and memories without a leaf gate of their own share the
+  // unit's gate, which passes the clock while the engine runs.
+  logic unit_clk;
+
+  cme_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(clk_on),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
   localparam int STREAMS = 18;
   localparam int SLOTS = 64;
   localparam int REQUEST_BEATS = 16;
@@ -57,7 +69,7 @@ module cme_reader
   logic [2:0] epoch;
   logic rst_seen;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     rst_seen <= rst;
     if (power_rst) begin
       epoch <= '0;
@@ -72,7 +84,7 @@ module cme_reader
 
   assign drain = drain_count != '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       drain_count <= 11'(DRAIN_CYCLES);
     end else if (drain) begin
@@ -100,7 +112,7 @@ module cme_reader
 
     cme_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(entry_load || rst),
+      .enable(clk_on & (entry_load || rst)),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -164,7 +176,7 @@ module cme_reader
 
   assign pop = count_stale || count_excess || fence_valid || table_valid || (|data_valid);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       entry_valid <= '0;
       entry_write <= 1'b0;
@@ -332,7 +344,7 @@ module cme_reader
   end
 
   // phase control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       fence_active <= 1'b0;
       fence_beat <= '0;
@@ -372,7 +384,7 @@ module cme_reader
   end
 
   // fetch queues and credits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       queue_count <= '0;
       queue_head <= '0;
@@ -412,7 +424,7 @@ module cme_reader
 
   cme_clock_gate u_a_gate (
     .clk(clk),
-    .enable(a_load || rst),
+    .enable(clk_on & (a_load || rst)),
     .scan_en(scan_en),
     .gated_clk(a_clk)
   );
@@ -431,7 +443,7 @@ module cme_reader
 
   cme_clock_gate u_b_gate (
     .clk(clk),
-    .enable(b_load || rst),
+    .enable(clk_on & (b_load || rst)),
     .scan_en(scan_en),
     .gated_clk(b_clk)
   );
@@ -453,7 +465,7 @@ module cme_reader
 
   cme_clock_gate u_out_gate (
     .clk(clk),
-    .enable(out_load || rst),
+    .enable(clk_on & (out_load || rst)),
     .scan_en(scan_en),
     .gated_clk(out_clk)
   );
@@ -471,7 +483,7 @@ module cme_reader
   logic [4:0] taken_stream;
   logic [4:0] taken_beats;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
@@ -495,7 +507,7 @@ module cme_reader
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     taken_stream <= rd_req_data[60:56];
     taken_beats <= 5'(rd_req_data[55:52]) + 5'd1;
   end
@@ -509,7 +521,7 @@ module cme_reader
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       outstanding <= '0;
       open_stream <= '0;

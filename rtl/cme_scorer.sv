@@ -1,5 +1,6 @@
 module cme_scorer (
   input  logic clk,
+  input  logic clk_on,
   input  logic rst,
   input  logic scan_en,
   input  logic score_start,
@@ -13,6 +14,17 @@ module cme_scorer (
   output logic [6:0] score_count,
   output logic busy
 );
+
+  // Registers and memories without a leaf gate of their own share the
+  // unit's gate, which passes the clock while the engine runs.
+  logic unit_clk;
+
+  cme_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(clk_on),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
 
   typedef enum logic [2:0] {
     IDLE,
@@ -54,7 +66,7 @@ module cme_scorer (
   assign next_address = next_write ? next_written[5:0] : file;
 
   cme_sram_64x256 u_candidate_table (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(cand_enable),
     .write(cand_write),
     .address(cand_address),
@@ -63,7 +75,7 @@ module cme_scorer (
   );
 
   cme_sram_64x256 u_next_table (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(next_enable),
     .write(next_write),
     .address(next_address),
@@ -78,7 +90,7 @@ module cme_scorer (
   assign last_file = 7'(file) + 7'd1 == next_count;
   assign better = candidate == '0 || count < score_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       state <= IDLE;
       cand_written <= '0;
@@ -161,7 +173,7 @@ module cme_scorer (
 
   cme_clock_gate u_cand_gate (
     .clk(clk),
-    .enable(state == CAPTURE || rst),
+    .enable(clk_on & (state == CAPTURE || rst)),
     .scan_en(scan_en),
     .gated_clk(cand_clk)
   );
@@ -178,7 +190,7 @@ module cme_scorer (
 
   cme_clock_gate u_next_gate (
     .clk(clk),
-    .enable(read_valid || rst),
+    .enable(clk_on & (read_valid || rst)),
     .scan_en(scan_en),
     .gated_clk(next_clk)
   );
@@ -195,7 +207,7 @@ module cme_scorer (
   logic [1:0] low_less_equal;
   logic overlap;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       read_valid <= 1'b0;
       compare_valid <= 1'b0;
@@ -213,7 +225,7 @@ module cme_scorer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (compare_valid) begin
       // min(c) <= max(f)
       high_less[0] <= cand_range[127:64] < next_range[255:192];

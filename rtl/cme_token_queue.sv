@@ -4,6 +4,7 @@ module cme_token_queue
   parameter int DEPTH = LEAF_CREDITS
 ) (
   input  logic clk,
+  input  logic clk_on,
   input  logic rst,
   input  logic scan_en,
   input  logic in_valid,
@@ -13,6 +14,17 @@ module cme_token_queue
   output logic [TOKEN_BITS-1:0] head_token,
   output logic credit
 );
+
+  // Registers and memories without a leaf gate of their own share the
+  // unit's gate, which passes the clock while the engine runs.
+  logic unit_clk;
+
+  cme_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(clk_on),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
 
   // one-hot pointers and a fill flag per entry
   logic [DEPTH-1:0] write_select;
@@ -34,7 +46,7 @@ module cme_token_queue
 
     cme_clock_gate u_gate (
       .clk(clk),
-      .enable((in_valid && write_select[index]) || rst),
+      .enable(clk_on & ((in_valid && write_select[index]) || rst)),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -56,7 +68,7 @@ module cme_token_queue
 
   // A pop only moves the read pointer and picks between two flags that are
   // ready before it, to keep the pop off any wide logic.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);

@@ -4,6 +4,7 @@ module cme_unpacker
   parameter int RUN = 0
 ) (
   input  logic clk,
+  input  logic clk_on,
   input  logic rst,
   input  logic scan_en,
   input  logic merge_start,
@@ -24,6 +25,17 @@ module cme_unpacker
   output logic count_order,
   output logic busy
 );
+
+  // Registers and memories without a leaf gate of their own share the
+  // unit's gate, which passes the clock while the engine runs.
+  logic unit_clk;
+
+  cme_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(clk_on),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
 
   localparam int ORDER_DEPTH = 8;
   localparam int TOKEN_DEPTH = 3;
@@ -54,7 +66,7 @@ module cme_unpacker
 
     cme_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(entry_load || rst),
+      .enable(clk_on & (entry_load || rst)),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -179,7 +191,7 @@ module cme_unpacker
   assign token_write = keep_record || stage2_item == ITEM_MARKER || stage2_item == ITEM_END;
 
   // control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       order_write <= '0;
       order_issue <= '0;
@@ -259,7 +271,7 @@ module cme_unpacker
 
   cme_clock_gate u_prev_gate (
     .clk(clk),
-    .enable(keep_record || rst),
+    .enable(clk_on & (keep_record || rst)),
     .scan_en(scan_en),
     .gated_clk(prev_clk)
   );
@@ -279,7 +291,7 @@ module cme_unpacker
   assign count_after_pop = token_count - 2'(leaf_valid);
   assign count_next = count_after_pop + 2'(token_write);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       credits <= 3'(LEAF_CREDITS);
       token_count <= '0;
@@ -309,7 +321,7 @@ module cme_unpacker
 
     cme_clock_gate u_token_gate (
       .clk(clk),
-      .enable(token_shift || token_fill || rst),
+      .enable(clk_on & (token_shift || token_fill || rst)),
       .scan_en(scan_en),
       .gated_clk(token_clk)
     );
