@@ -74,3 +74,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$flow_dir/../constraints/cme_func.sdc"}]
 read_sdc $sdc_file
+
+# scan_en is held at 0 by the functional constraints, and a net held constant
+# shows no slew, so its buffer tree was left out of slew repair and missed the
+# limit in shift. Design repair runs with the case lifted.
+proc repair_design_all {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}

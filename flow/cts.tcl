@@ -15,16 +15,20 @@ read_sdc $sdc_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# root gates at the die centre, the reg_clk gate beside the engine gate
+# the reg_clk gate at the die centre, where the engine's root gate stood
+# before its enable moved into the leaf gates
 set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set offset 0
-foreach name {u_clocks.u_engine_gate.u_icg u_clocks.u_reg_gate.u_icg} {
-  set inst [$block findInst $name]
-  $inst setLocation [expr {$centre_x + $offset}] $centre_y
-  $inst setPlacementStatus PLACED
-  set offset [expr {$offset + [[$inst getMaster] getWidth] + round(0.54 * $dbu)}]
+set inst [$block findInst u_clocks.u_reg_gate.u_icg]
+$inst setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]
+$inst setPlacementStatus PLACED
+
+# The wrapper's ICGx2 drove each gate's subtree with slow edges, so every
+# gate takes the strongest gate of the same footprint, in SLVT like the tree.
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_L"} {
+    $inst swapMaster $strong_gate
+  }
 }
 detailed_placement
 
@@ -36,14 +40,16 @@ set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
-    lappend memories [list $inst [$iterm getNet]]
+    lappend memories [list $inst [[[$iterm getNet] getFirstOutput] getInst]]
     $iterm disconnect
   }
 }
 
 # tree
-set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set tree_options [list -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_cells \
+# Clock cells are SLVT. With LVT cells the insertion delay of core_clk stayed
+# 38 ps over its limit after routing.
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_options [list -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_cells \
   -sink_clustering_size 64 -sink_clustering_max_diameter 80]
 if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/6_cts.tcl]} {
   source $::env(PNR_HOOKS)/6_cts.tcl
@@ -88,82 +94,68 @@ proc distance {inst x y} {
   return [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
 }
 
-# A memory may only move within the tree of its own clock net, which the
-# tree builder left in place at the top of that tree.
-set source_taps [dict create]
-foreach entry $memories {
-  set net [lindex $entry 1]
-  if {[dict exists $source_taps [$net getName]]} {
-    continue
-  }
-  set taps [tree_nets $net]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
-    lappend taps [list $net $inst [get_property $pin arrival_max_rise]]
-  }
-  dict set source_taps [$net getName] $taps
-}
-
-# Each memory gets a buffer of its own beside the clock pin, because the
-# 25 fF pin would otherwise slow the flops on the tap.
-set memory_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+# Each memory gets a copy of its unit's gate beside the clock pin, with the
+# same enable, and the copy takes a tap of the core_clk tree. The unit's own
+# gate is reached too late in the tree for a memory to be clocked early.
+set taps [tree_nets [[$block findBTerm core_clk] getNet]]
 set memory_taps {}
 foreach entry $memories {
-  lassign $entry inst net
+  lassign $entry inst gate
   set pin_box [[$inst findITerm clk] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set name memory_clock_[string map {\\ {} . _ [ _ ] _} [$inst getName]]
-  set buffer [odb::dbInst_create $block $memory_buffer $name]
+  set name memory_gate_[string map {\\ {} . _ [ _ ] _} [$inst getName]]
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
   # instance and net need different names, or the written netlist declares one name twice
-  set buffer_net [odb::dbNet_create $block ${name}_net]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm Y] connect $buffer_net
-  [$inst findITerm clk] connect $buffer_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  [$inst findITerm clk] connect $copy_net
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
   set wanted [expr {$register_mean - [dict get $internal_delay [[$inst getMaster] getName]]}]
-  lappend memory_taps [list $inst $buffer $wanted [dict get $source_taps [$net getName]]]
+  lappend memory_taps [list $inst $copy $wanted]
 }
 detailed_placement
 
 # The taps near a memory lie 20 to 40 ps apart, so each memory tries its six
-# likeliest taps, each with three buffer sizes, and keeps the closest
-# arrival. A tap is rated with about 50 ps for the buffer and 0.2 ps/um of
-# wire, and a far tap pays 0.1 ps/um more because its branch loads the tree.
-# All memories try their n-th choice in the same round.
-set buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# likeliest taps, each with three gate sizes, and keeps the closest arrival.
+# A tap is rated with about 45 ps for the gate and 0.2 ps/um of wire, and a
+# far tap pays 0.1 ps/um more because its branch loads the tree. All
+# memories try their n-th choice in the same round.
+set gate_sizes {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set choices {}
 foreach entry $memory_taps {
-  lassign $entry inst buffer wanted taps
-  lassign [$buffer getLocation] x y
+  lassign $entry inst copy wanted
+  lassign [$copy getLocation] x y
   set ranked {}
   foreach tap $taps {
     lassign $tap net driver arrival
     set reach [distance $driver $x $y]
-    lappend ranked [list $net [expr {abs($arrival + 50.0 + 0.2 * $reach - $wanted) + 0.1 * $reach}]]
+    lappend ranked [list $net [expr {abs($arrival + 45.0 + 0.2 * $reach - $wanted) + 0.1 * $reach}]]
   }
   set options {}
   foreach tap [lrange [lsort -real -index 1 $ranked] 0 5] {
-    foreach size $buffer_sizes {
+    foreach size $gate_sizes {
       lappend options [list [lindex $tap 0] $size]
     }
   }
   lappend choices $options
 }
 
-proc take_choice {buffer choice} {
+proc take_choice {copy choice} {
   lassign $choice net size
-  set input [$buffer findITerm A]
+  set input [$copy findITerm CLK]
   $input disconnect
-  $buffer swapMaster [[ord::get_db] findMaster $size]
+  $copy swapMaster [[ord::get_db] findMaster $size]
   $input connect $net
 }
 
 set best [lrepeat [llength $memory_taps] {{} 1e9}]
-set rounds [expr {6 * [llength $buffer_sizes]}]
+set rounds [expr {6 * [llength $gate_sizes]}]
 for {set round 0} {$round < $rounds} {incr round} {
   foreach entry $memory_taps options $choices {
     if {$round < [llength $options]} {
@@ -173,7 +165,7 @@ for {set round 0} {$round < $rounds} {incr round} {
   estimate_parasitics -placement
   set index 0
   foreach entry $memory_taps options $choices {
-    lassign $entry inst buffer wanted taps
+    lassign $entry inst copy wanted
     set error [expr {abs([get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $wanted)}]
     if {$round < [llength $options] && $error < [lindex $best $index 1]} {
       lset best $index [list [lindex $options $round] $error]
@@ -259,7 +251,7 @@ set summary [format "scan_en tree: %d buffers, %d loads\n" $scan_buffers $scan_l
 append summary [format "hold buffers %d, %.1f um2, %.2f %% of cell area\nSLVT cells %d of %d, %.1f %%\n" \
   $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
 foreach entry $memory_taps {
-  lassign $entry inst buffer wanted taps
+  lassign $entry inst copy wanted
   set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
   append summary [format "memory %s clock %.1f ps, wanted %.1f ps\n" [$inst getName] $arrival $wanted]
 }

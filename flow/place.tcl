@@ -6,7 +6,7 @@ estimate_parasitics -placement
 
 # every port gets its own buffer beside the pin
 buffer_ports -inputs -outputs
-repair_design
+repair_design_all
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

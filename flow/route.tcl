@@ -33,12 +33,12 @@ report_stage_slack $report "global route"
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
+repair_design_all
+repair_timing -setup -setup_margin 10
 
 # Rebuffering for setup left a few nets near the slew limit, which the
 # extracted wires then passed, so slew is repaired again with a wide margin.
-repair_design -slew_margin 30 -cap_margin 20
+repair_design_all -slew_margin 30 -cap_margin 20
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
