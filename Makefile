@@ -40,11 +40,11 @@ STAGE_BEFORE_6_cts = $(FLOW_BUILD)/5_place.odb
 STAGE_BEFORE_7_route = $(FLOW_BUILD)/6_cts.odb
 STAGE_BEFORE_8_final = $(FLOW_BUILD)/7_route.odb
 STAGE_INPUTS_8_final = flow/merge_gds.py
-FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl flow/idle_power.tcl,$(wildcard flow/*.tcl))
+FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl flow/idle_power.tcl flow/handoff.tcl,$(wildcard flow/*.tcl))
 
 .PHONY: all synth floorplan pdn gpl place cts route final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
-.PHONY: scan-sim reset-sim reset-sim-place idle-power
+.PHONY: scan-sim reset-sim reset-sim-place idle-power handoff
 
 all: place
 
@@ -176,6 +176,22 @@ idle-power: $(FLOW_BUILD)/8_final.odb
 	python3 scripts/idle_power.py --design $< --netlist $(FLOW_BUILD)/8_final.v --spef $(FLOW_BUILD)/8_final.spef \
 	    --cells $(CELL_MODELS) --simulator '$(SIM_BENCH)' --netlist-options='$(SIM_NETLIST)' \
 	    --activity-options='$(SIM_ACTIVITY)' --power-tool '$(PNR)' --out $(FLOW_BUILD)/power
+
+# views for chip integration, the timing models one corner a run
+HANDOFF = $(FLOW_BUILD)/handoff
+handoff: $(FLOW_BUILD)/8_final.odb
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	for corner in slow fast; do \
+	    HANDOFF_CORNER=$$corner $(PNR) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
+	        || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	    grep clock_tree_path $(LOGS)/handoff_$$corner.log; \
+	done
+	cp $(FLOW_BUILD)/8_final.gds $(HANDOFF)/cme.gds
+	cp $(FLOW_BUILD)/8_final.v $(HANDOFF)/cme.v
+	cp $(FLOW_BUILD)/8_final.spef $(HANDOFF)/cme.spef
+	cp $(FUNC_SDC) constraints/cme_handoff.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # checks of a placed stage before routing
 PLACED_STAGE ?= 5_place

@@ -75,6 +75,36 @@ flow to the GDS), `make clock-report`, `make picture` and `make picture-final`,
 reset simulation on the RTL and on the placed netlist), and `make idle-power`. Results go under
 `build/`, which may be a link to a cache folder.
 
+## Hand-off views
+
+`make handoff` writes the views for chip integration into `handoff/` of the
+build folder, from the routed database. The timing models are written from
+`constraints/cme_handoff.sdc`, which is the functional mode without a driving
+cell on the inputs, with the wires extracted from the layout. Each corner is
+written in a run of its own, because with both corners loaded the fast model
+took values of the slow corner.
+
+| file | contents |
+|---|---|
+| `cme.gds` | layout, with the memories as empty cells |
+| `cme.v` | scan-inserted netlist without tap and filler cells |
+| `cme.spef` | extracted parasitics |
+| `cme.sdc` | constraints of the timing models with every value resolved |
+| `cme_func.sdc` | constraints of the functional mode, as kept in the repository |
+| `cme_handoff.sdc` | constraints of the timing models, as kept in the repository |
+| `cme.lef` | abstract with the outline, signal pins, supply pins on M8 and M9, and obstructions |
+| `cme_slow.lib` | timing model at SS, 0.63 V, 100 C |
+| `cme_fast.lib` | timing model at FF, 0.77 V, 0 C |
+
+The two constraint files as kept take the port budgets from a helper of the
+sign-off installation, so `cme.sdc` is the one to use outside it. The clock
+pin `core_clk` of each model carries the insertion delay as
+`min_clock_tree_path` and `max_clock_tree_path` tables over the transition at
+the pin. The earliest sink is a memory clock pin, which is clocked ahead of the
+flip-flops by the memory's internal delay. The models carry no OCV derate, so
+the top level applies its own. The router writes every model with 0.70 V and
+25 C, and `flow/handoff.tcl` replaces these with the corner's values.
+
 ## Layout of the repository
 
 | folder | contents |
