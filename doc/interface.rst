@@ -189,7 +189,9 @@ leave at most one every second cycle. The epoch advances at every job start and
 at every core reset. After any
 reset of the core the block issues no read request for 1024 ``core_clk``
 cycles (the drain window), and every return beat offered in that time is
-accepted and discarded.
+accepted and discarded. A merge or score job offers its first read request
+within 16 ``core_clk`` cycles after its last job beat is taken, or after the
+drain window ends when that beat was taken inside the window.
 
 Read returns
 ------------

@@ -310,6 +310,10 @@ module cme_tb;
   bit ctrl_enable = 1;
   int ctrl_settle = 0;
 
+  // first read request of a job
+  localparam int REQUEST_WAIT = 16;
+  int req_due = 0;
+
   // read epoch model
   int epoch_lo = 0;
   int epoch_span = 0;
@@ -1331,6 +1335,7 @@ module cme_tb;
     intake_state = 0;
     in_flight = 0;
     epoch_fixed = 0;
+    req_due = 0;
     tag_known = 0;
     for (int i = 4; i <= 14; i++) begin
       cnt[i] = 0;
@@ -1487,6 +1492,7 @@ module cme_tb;
     end else begin
       epoch_lo = (epoch_lo + 1) % 8;
       epoch_fixed = 0;
+      req_due = ((core_since > DRAIN) ? cycle : cycle + DRAIN + 1 - core_since) + REQUEST_WAIT;
     end
     stat_first_wr[job.serial % 256] = 0;
     stat_last_tok[job.serial % 256] = 0;
@@ -1630,6 +1636,12 @@ module cme_tb;
   endfunction
 
   task automatic agent_request();
+    if (rd_req_valid === 1'b1) begin
+      req_due = 0;
+    end else if (req_due != 0 && cycle > req_due) begin
+      fail($sformatf("no read request %0d cycles after the job was taken or the drain window ended", REQUEST_WAIT));
+      req_due = 0;
+    end
     if (req_prev_valid && !req_prev_ready && core_low == 0 && core_since > 4) begin
       if (rd_req_valid !== 1'b1 || rd_req_data !== req_prev_data) begin
         fail($sformatf("read request %h dropped or changed before it was accepted", req_prev_data));

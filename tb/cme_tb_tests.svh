@@ -1046,6 +1046,16 @@
     join
     wait_quiet();
 
+    // from idle, with a job taken late in the drain window, so that its first
+    // read request waits only for the end of the window
+    wait_until_drained();
+    core_reset(8);
+    tick(700);
+    alloc_restart(20000);
+    build_random_merge(2, 0, 300, 10, 0, 10);
+    send_merge(0);
+    wait_quiet();
+
     // in mid-traffic, the cut job's returns are taken while no job is queued
     ret_latency = 120;
     build_random_merge(3, 1, 600, 10, 0, 10);
