@@ -294,10 +294,17 @@ Floorplan
 The outline is derived from the scan-inserted netlist: core area equals
 standard-cell area plus macro area, divided by the 54% starting utilization,
 in a near-square core. At ``RUNS = 6`` the macros take
-12 x 33.25 x 46.80 + 6 x 16.72 x 42.00 = 22,887 um2. The first placed run
-(run record 003) measured 15,507 um2 of cells after the scan swap, which gives
-(15,507 + 22,887) / 0.54 = 71,100 um2 and a core of 266.5 x 266.8 um
-(aspect 1.001). The outline is frozen at RTL freeze, not before.
+12 x 33.25 x 46.80 + 6 x 16.72 x 42.00 = 22,887 um2.
+
+The RTL was frozen at commit ``d00e384``, after the root enable was folded
+into the leaf gates. Its netlist has 16,549 um2 of standard cells after the
+scan swap, which gives (16,549 + 22,887) / 0.54 = 73,028 um2. With the core
+height rounded up to the 0.27 um row and the width to the 0.054 um site, the
+core is 270.216 x 270.270 um (73,031 um2, aspect 1.000), and the die is the
+core, with the pins on its edge. This outline is frozen. The floorplan stage
+still derives the outline from the netlist, and the floorplan check fails on
+any other die. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test.
 
 Macros stand in four columns with their pin edge (all pins are on the macro's
 west edge, on M4) toward a logic channel. Each macro is placed on a pitch of
@@ -341,14 +348,35 @@ static drop must stay within 3% on VDD and on VSS.
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the west edge and runs a trunk to the
-root gate and the ``reg_clk`` gate near the die centre, then fans out to leaf
-gates and sinks. Insertion is measured at the slow corner with the 5% late
-derate, so the nominal budget is 330 ps (346.5 ps derated, against the 350 ps
-limit): trunk 90 ps, root gate 50 ps, distribution and leaf gate 190 ps, with
-LVT clock buffers and gates. Macro clock pins are clocked earlier than the
-flip-flops beside them by their internal clock delay (50 ps for 256x64, 80 ps
-for 64x256), so skew counted with that delay stays within 80 ps. ``reg_clk``
-reaches the register block at the north edge within 420 ps. The ``axi_phase``
-flip-flop is placed at its pin, because its 0.80 ns budget leaves about
-170 ps.
+``core_clk`` enters at the middle of the west edge and runs a trunk toward
+the die centre, where the ``reg_clk`` gate stands, then fans out to the gates
+of the engine units and to the ungated registers. Insertion is measured at the
+slow corner with the 5% late derate, so the nominal budget is 330 ps
+(346.5 ps derated, against the 350 ps limit).
+
+The first tree had two gate levels on every engine path, a root gate at the
+centre and a leaf gate in each unit, and its latest register was reached after
+432.9 ps (run 008). The root enable was therefore folded into the leaf gates,
+so that one gate stands between the port and any engine register, and every
+gate is sized up from the wrapper's ICGx2 to ICGx5, which drives its branch
+with sharp edges. That gave 387.8 ps, because the distribution to the gates
+still took five to six buffer levels. Two more changes closed the rest (run
+011):
+
+- clock buffers and gates are SLVT, which took 26 ps off. They are about
+  1,600 cells, 1.3% of the cells, against the 32% share,
+- the leaves aim at 55 ps edges at the registers instead of the libraries'
+  37.5 ps, which takes a level out of the larger gated branches. The
+  sign-off limit on clock slew is 60 ps at the typical corner.
+
+The routed tree of run 012 reaches its latest register after 346.1 ps.
+
+Macro clock pins are clocked earlier than the flip-flops beside them by their
+internal clock delay (50 ps for 256x64, 80 ps for 64x256), so skew counted
+with that delay stays within 80 ps. The gate of a memory's unit is reached
+late in the tree, so each memory gets a copy of that gate beside its clock pin,
+with the same enable, and the copy takes the tap of the ungated tree that
+brings the pin closest to the mean register arrival less the internal delay.
+``reg_clk`` reaches the register block at the north edge within 420 ps. The
+``axi_phase`` flip-flop is placed at its pin, because its 0.80 ns budget
+leaves about 170 ps.
