@@ -22,6 +22,10 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 008  order queue of eight      d413b2b  GDS        +7.4        0    +1.6     0     0            42,315
 009  second whole sign-off     d413b2b  sign-off   +20.1       0    +2.0     0     0            42,315
 010  electrical recheck        4e90adb  GDS        +20.6       0    +5.0     0     0
+011  clock tree trials         d00e384  route      +2.0        0    +6.5     0     0
+012  frozen RTL, third whole   330508a  sign-off   +47.2       0    +4.1     0     0            42,055
+     sign-off
+013  SIGNOFF PASS              fc0df76  sign-off   +47.2       0    +4.1     0     0            42,055
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

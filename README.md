@@ -8,30 +8,41 @@ descriptor, and writes rebuilt 4 KiB blocks toward the flash write path. A
 second job type scores candidate files by their overlap with the next level.
 It is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros.
 
-![routed layout, run 008](runs/008-final.png)
+![routed layout, run 012](runs/012-final.png)
 
-The design is not signed off. The flow runs from the RTL to a routed GDS, and
-the last whole sign-off run (run 009) passed 27 checks and failed one
-(electrical: slew and scan output buffers). After the flow's fixes, run 010
-left 10 pins 4.6 ps over the slew limit and every port buffered. Open targets are listed in [signoff/pending](signoff/pending). RTL
-freeze has not been declared, so the outline below is not yet frozen.
+The RTL is frozen (commit `d00e384`), and with it the outline: die and core
+270.216 x 270.270 um, which 54% utilization of the scan-inserted netlist gives
+(the derivation is in the plan's floorplan section). From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test.
+
+The whole sign-off passed on the layout of run 012 (run 013, `SIGNOFF PASS
+cme: 28 passed`), in both modes at the slow, typical and fast corners. One
+target is missed: the cell count, 89,285 against about 48,000. It stands in
+[signoff/pending](signoff/pending), beside the locked size limit, which allows
+twice the specified count.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup and hold, both modes, slow and fast corners, 5% OCV | no negative slack | setup +20.1 ps, hold +2.0 ps (sign-off) | 009, `d413b2b` |
-| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 | 002, `b439d50` |
-| utilization at the floorplan, aspect | 54%, at most 1.3 | 53.99%, 1.002 (270.6 x 271.1 um core) | 008, `d413b2b` |
-| flops behind clock gates | at least 90% | 99.8% of 28,785 | 008, `d413b2b` |
-| SLVT cells | at most 32% | 3.2% of 121,107 | 008, `d413b2b` |
-| `core_clk` skew with macro clock delay | 80 ps | 72.3 ps | 008, `d413b2b` |
-| insertion delay, `core_clk` | 350 ps | 432.9 ps (open) | 008, `d413b2b` |
-| insertion delay, `reg_clk` | 420 ps | 380.2 ps | 008, `d413b2b` |
-| hold buffers | under 10% of cell area | 6.3% (1,225 um2) | 008, `d413b2b` |
-| idle standard-cell power | at most 15% of full load | 6.4% (1.583 of 24.824 mW) | 006, `a789451` |
-| static IR drop | 3% per rail | 2.84%, from an assumed M9 bump array (estimate) | 009, `d413b2b` |
-| cell count | about 48,000 | 92,072 (open: see runs 001 and 008) | 009, `d413b2b` |
+| setup and hold, both modes, slow and fast corners, 5% OCV | no negative slack | setup +47.2 ps, hold +4.1 ps (sign-off) | 012, `330508a` |
+| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 | 012, `330508a` |
+| utilization at the floorplan, aspect | 54%, at most 1.3 | 54.00%, 1.000 (270.216 x 270.270 um) | 012, `330508a` |
+| flops behind clock gates | at least 90% | 99.8% of 28,785 | 012, `330508a` |
+| SLVT cells | at most 32% | 3.5% of 120,485 | 012, `330508a` |
+| `core_clk` skew with macro clock delay | 80 ps | 67.6 ps | 012, `330508a` |
+| insertion delay, `core_clk` | 350 ps | 346.1 ps | 012, `330508a` |
+| insertion delay, `reg_clk` | 420 ps | 316.5 ps | 012, `330508a` |
+| hold buffers | under 10% of cell area | 7.4% (1,418 um2) | 012, `330508a` |
+| idle standard-cell power | at most 15% of full load | 10.7% (2.709 of 25.306 mW) | 012, `330508a` |
+| static IR drop | 3% per rail | 2.82% VDD, 2.15% VSS, from an assumed M9 bump array (estimate) | 012, `330508a` |
+| cell count | about 48,000 | 89,285 (open: see runs 001 and 011) | 012, `330508a` |
+
+Insertion delay is counted from the clock source, so it includes the delay of
+the driving cell that the constraints put on `core_clk`. The skew, insertion,
+gated share, hold buffer, SLVT, utilization and idle power figures come from
+the project's own scripts and the flow's reports; timing, rate, IR drop and
+cell count come from the sign-off.
 
 Run records are in [runs/](runs/README.rst). Open items stand in
 [signoff/pending](signoff/pending).
@@ -72,7 +83,8 @@ outside CI and takes about an hour.
 Other targets: `make place` (the flow through placement), `make final` (the
 flow to the GDS), `make clock-report`, `make picture` and `make picture-final`,
 `make scan-sim`, `make reset-sim` and `make reset-sim-place` (the four-state
-reset simulation on the RTL and on the placed netlist), and `make idle-power`. Results go under
+reset simulation on the RTL and on the placed netlist), `make idle-power` and
+`make handoff` (below). Results go under
 `build/`, which may be a link to a cache folder.
 
 ## Hand-off views
