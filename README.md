@@ -125,9 +125,9 @@ the top level applies its own. The router writes every model with 0.70 V and
 | `tb/` | the self-checking testbench and the macro and clock-gate models |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated test cases and the benches of the own simulations |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement and later layout stages |
-| `scripts/` | own checks: floorplan and scan, scan shift, reset simulation |
+| `constraints/` | SDC of the `func` and `shift` modes, and of the timing models |
+| `flow/` | floorplan, power grid, scan, placement and later layout stages, clock report, idle power and hand-off views |
+| `scripts/` | own checks: floorplan, outline and scan, scan shift, reset simulation, idle power |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `tools/` | everything that names the design tools |
 | `runs/` | run table and records |
