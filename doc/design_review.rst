@@ -107,9 +107,11 @@ Findings
      - The 350 ps insertion limit was taken as the nominal budget. With 5 %
        OCV the same tree reaches about 368 ps.
      - high
-     - The tree is built to 330 ps nominal (347 ps with OCV), with LVT clock
-       cells. Where needed, the root enable is folded into the leaf gates.
-     - Clock tree report (later stage, not yet run)
+     - The tree is built to 330 ps nominal (347 ps with OCV). The root
+       enable is folded into the leaf gates, and the clock cells are SLVT,
+       because LVT cells left the insertion delay 38 ps over.
+     - Clock report of the routed design, measured with the late derate:
+       346.1 ps (runs 011 and 012)
    * - R11
      - A column holding all fence banks and both key tables is taller
        than the core.
