@@ -13,8 +13,8 @@ C1 to C4, each with its failing case; their tests were then run on the
 design.
 
 Runs named ``test=...`` are runs of the top-level testbench, all of which
-pass on the RTL. Flow and sign-off runs of a later stage are marked as not yet
-run.
+pass on the RTL. Sign-off checks named here passed in the whole sign-off of
+run 013.
 
 Findings
 --------
@@ -46,8 +46,8 @@ Findings
      - Reset forces every clock gate open. The job intake and the root enable
        logic are on the ungated branch.
      - Four-state reset simulation on the RTL and the placed netlist (run
-       003), gate-level reset from a random start state (sign-off gatesim,
-       not yet run), ``test=reset_core`` under
+       003 and 012), gate-level reset from a random start state (sign-off
+       gatesim, run 013), ``test=reset_core`` under
        backpressure, ``test=idle`` (first job after idle)
    * - R3
      - The ``reg_clk`` phase flip-flop is cleared by the register reset, so a
@@ -127,7 +127,8 @@ Findings
      - The phase output flip-flop is placed at the pin, and a faster
        threshold voltage is allowed on that path.
      - Placed timing of ``axi_phase`` (run 003, +73 ps at the slow corner
-       with ideal clocks); signed-off timing not yet run
+       with ideal clocks); signed-off timing of every path, +47.2 ps at
+       worst (run 013)
    * - C1
      - Both resets asserted together return the epoch to its power-up value
        of 0. Late returns of the cut job then match the epoch of the next
