@@ -191,6 +191,8 @@ handoff: $(FLOW_BUILD)/8_final.odb
 	cp $(FLOW_BUILD)/8_final.v $(HANDOFF)/cme.v
 	cp $(FLOW_BUILD)/8_final.spef $(HANDOFF)/cme.spef
 	cp $(FUNC_SDC) constraints/cme_handoff.sdc $(HANDOFF)/
+	$(MAKE) --no-print-directory clock-report
+	cp $(FLOW_BUILD)/cme_clock.txt $(HANDOFF)/
 	ls -l $(HANDOFF)
 
 # checks of a placed stage before routing

@@ -105,6 +105,7 @@ took values of the slow corner.
 | `cme_func.sdc` | constraints of the functional mode, as kept in the repository |
 | `cme_handoff.sdc` | constraints of the timing models, as kept in the repository |
 | `cme.lef` | abstract with the outline, signal pins, supply pins on M8 and M9, and obstructions |
+| `cme_clock.txt` | clock report: skew, insertion delay and gated share, and the memory clock arrivals |
 | `cme_slow.lib` | timing model at SS, 0.63 V, 100 C |
 | `cme_fast.lib` | timing model at FF, 0.77 V, 0 C |
 
