@@ -26,6 +26,8 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 012  frozen RTL, third whole   330508a  sign-off   +47.2       0    +4.1     0     0            42,055
      sign-off
 013  SIGNOFF PASS              fc0df76  sign-off   +47.2       0    +4.1     0     0            42,055
+014  make signoff, clean       740f51d  sign-off   +47.2       0    +4.1     0     0            42,055
+     clone
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire
