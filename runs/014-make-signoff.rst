@@ -10,9 +10,8 @@ jobs and the own checks, in 74 minutes. It compared its figures with
     SIGNOFF PASS cme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     own checks passed: clock-report idle-power check-floorplan scan-sim reset-sim reset-sim-place
 
-The synthesized netlist and the final DEF were byte for byte those of run 012,
-and the clock report
-and idle power gave the same figures::
+The synthesized netlist and the final DEF were byte for byte those of run
+012, and the clock report and idle power gave the same figures::
 
     core_clk skew          67.6 ps  limit  80.0  PASS
     core_clk insertion    346.1 ps  limit 350.0  PASS

@@ -78,7 +78,7 @@ keep-outs around the macros are only honoured once cells are legalized.
 the whole sign-off and then the own checks of the targets that sign-off does
 not measure (clock report, idle power, floorplan and scan, scan shift, and the
 four-state reset simulation on the RTL and on the final netlist). It runs
-outside CI and takes about an hour.
+outside CI and took 74 minutes from a clean clone (run 014).
 
 Other targets: `make place` (the flow through placement), `make final` (the
 flow to the GDS), `make clock-report`, `make picture` and `make picture-final`,
