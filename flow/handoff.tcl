@@ -24,7 +24,7 @@ define_scene $corner -liberty $corner_files
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# The constraints source a helper of the sign-off installation for the port
+# The constraints source a procedure file of the sign-off installation for the port
 # budgets, so the slow run also writes them with every value resolved.
 if {$corner eq "slow"} {
   write_sdc -no_timestamp $handoff/cme.sdc

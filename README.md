@@ -109,7 +109,7 @@ took values of the slow corner.
 | `cme_slow.lib` | timing model at SS, 0.63 V, 100 C |
 | `cme_fast.lib` | timing model at FF, 0.77 V, 0 C |
 
-The two constraint files as kept take the port budgets from a helper of the
+The two constraint files as kept take the port budgets from a procedure file of the
 sign-off installation, so `cme.sdc` is the one to use outside it. The clock
 pin `core_clk` of each model carries the insertion delay as
 `min_clock_tree_path` and `max_clock_tree_path` tables over the transition at
