@@ -103,3 +103,8 @@ load_ff = 6.0
 [[goal]]
 figure = "bench_tree_records_per_kcycle"
 min = 1000
+
+# outline frozen at RTL freeze: 270.216 x 270.270 um from 54% utilization of the scan-inserted netlist
+[[goal]]
+figure = "die_area_um2"
+max = 73032
