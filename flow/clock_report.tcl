@@ -1,4 +1,4 @@
-set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "7_route"}]
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "8_final"}]
 set design_input $::env(FLOW_BUILD)/$stage.odb
 source [file dirname [info script]]/common.tcl
 
@@ -68,6 +68,18 @@ foreach pin [all_registers -clock reg_clk -edge_triggered -clock_pins] {
   set reg_insertion [expr {max($reg_insertion, [get_property $pin arrival_max_rise])}]
 }
 
+# The arrivals count from the clock source, through the driving cell that the
+# constraints put on core_clk. The chip balances from the pin, so the driving
+# cell's delay is read off a launch path and taken off as well.
+set path_report [sta::redirect_string_begin; report_checks -from [get_clocks core_clk] -path_delay max \
+  -format full_clock_expanded -fields {} -digits 3; sta::redirect_string_end]
+if {![regexp -line {^\s*([0-9.]+)\s+\1\s+\^ core_clk \(in\)$} $path_report -> drive_delay]} {
+  puts "clock report: no rising core_clk port line in the launch path"
+  exit 1
+}
+set core_insertion_pin [expr {$core_insertion - $drive_delay}]
+set reg_insertion_pin [expr {$reg_insertion - $drive_delay}]
+
 # A flop is gated when the way back from its clock pin through buffers and
 # inverters meets a clock gate before the port.
 proc behind_gate {net} {
@@ -111,10 +123,14 @@ proc verdict {pass} {
 }
 set figures {}
 lappend figures [format "core_clk skew        %6.1f ps  limit %5.1f  %s" $skew $skew_limit [verdict [expr {$skew <= $skew_limit}]]]
-lappend figures [format "core_clk insertion   %6.1f ps  limit %5.1f  %s" $core_insertion $core_insertion_limit \
-  [verdict [expr {$core_insertion <= $core_insertion_limit}]]]
-lappend figures [format "reg_clk insertion    %6.1f ps  limit %5.1f  %s" $reg_insertion $reg_insertion_limit \
-  [verdict [expr {$reg_insertion <= $reg_insertion_limit}]]]
+lappend figures [format "core_clk insertion   %6.1f ps  limit %5.1f  %s  from the source" $core_insertion $core_insertion_limit \
+  [verdict [expr {max($core_insertion, $core_insertion_pin) <= $core_insertion_limit}]]]
+lappend figures [format "core_clk insertion   %6.1f ps  limit %5.1f  %s  from the pin" $core_insertion_pin $core_insertion_limit \
+  [verdict [expr {max($core_insertion, $core_insertion_pin) <= $core_insertion_limit}]]]
+lappend figures [format "reg_clk insertion    %6.1f ps  limit %5.1f  %s  from the source" $reg_insertion $reg_insertion_limit \
+  [verdict [expr {max($reg_insertion, $reg_insertion_pin) <= $reg_insertion_limit}]]]
+lappend figures [format "reg_clk insertion    %6.1f ps  limit %5.1f  %s  from the pin" $reg_insertion_pin $reg_insertion_limit \
+  [verdict [expr {max($reg_insertion, $reg_insertion_pin) <= $reg_insertion_limit}]]]
 lappend figures [format "gated flops          %6.1f %%   limit %5.1f  %s" $gated_share $gated_limit \
   [verdict [expr {$gated_share >= $gated_limit}]]]
 foreach line $figures {
@@ -125,7 +141,7 @@ foreach line $figures {
 set report [open $build/cme_clock.txt w]
 puts $report "cme clock report, stage $stage"
 puts $report "slow corner (SS), late derate 1.05, wires $parasitics"
-puts $report "arrivals in ps from the core_clk port\n"
+puts $report [format "arrivals in ps from the core_clk source, whose driving cell (BUFx2) adds %.1f ps ahead of the pin\n" $drive_delay]
 foreach line $figures {
   puts $report $line
 }
