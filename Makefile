@@ -24,13 +24,14 @@ FUNC_SDC = constraints/cme_func.sdc
 SHIFT_SDC = constraints/cme_shift.sdc
 
 # layout stages and the scripts that every stage sources
-STAGES = 2_floorplan 3_pdn 4_global_place 5_place 6_cts 7_route 8_final
+STAGES = 2_floorplan 3_pdn 4_global_place 5_place 6_cts 7_route 7_eco 8_final
 STAGE_SCRIPT_2_floorplan = flow/floorplan.tcl
 STAGE_SCRIPT_3_pdn = flow/pdn.tcl
 STAGE_SCRIPT_4_global_place = flow/global_place.tcl
 STAGE_SCRIPT_5_place = flow/place.tcl
 STAGE_SCRIPT_6_cts = flow/cts.tcl
 STAGE_SCRIPT_7_route = flow/route.tcl
+STAGE_SCRIPT_7_eco = flow/eco.tcl
 STAGE_SCRIPT_8_final = flow/final.tcl
 STAGE_BEFORE_2_floorplan = $(FLOW_BUILD)/1_synth.v
 STAGE_BEFORE_3_pdn = $(FLOW_BUILD)/2_floorplan.odb
@@ -38,11 +39,12 @@ STAGE_BEFORE_4_global_place = $(FLOW_BUILD)/3_pdn.odb
 STAGE_BEFORE_5_place = $(FLOW_BUILD)/4_global_place.odb
 STAGE_BEFORE_6_cts = $(FLOW_BUILD)/5_place.odb
 STAGE_BEFORE_7_route = $(FLOW_BUILD)/6_cts.odb
-STAGE_BEFORE_8_final = $(FLOW_BUILD)/7_route.odb
+STAGE_BEFORE_7_eco = $(FLOW_BUILD)/7_route.odb
+STAGE_BEFORE_8_final = $(FLOW_BUILD)/7_eco.odb
 STAGE_INPUTS_8_final = flow/merge_gds.py
 FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl flow/idle_power.tcl flow/handoff.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: all synth floorplan pdn gpl place cts route final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
+.PHONY: all synth floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
 .PHONY: scan-sim reset-sim reset-sim-place idle-power handoff
 
@@ -55,6 +57,7 @@ gpl: $(FLOW_BUILD)/4_global_place.odb
 place: $(FLOW_BUILD)/5_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
 route: $(FLOW_BUILD)/7_route.odb
+eco: $(FLOW_BUILD)/7_eco.odb
 final: $(FLOW_BUILD)/8_final.odb
 
 # Content stamps: a stamp holds the hash of its stage's inputs and settings, and is rewritten
@@ -102,7 +105,7 @@ picture-final: $(FLOW_BUILD)/8_final.def
 	    flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 
 # skew, insertion delay and gated share of a stage after the tree
-CLOCK_STAGE ?= 7_route
+CLOCK_STAGE ?= 8_final
 clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) -log $(LOGS)/clock_report.log flow/clock_report.tcl | grep -E 'PASS|FAIL'
 
@@ -203,23 +206,31 @@ early: $(FLOW_BUILD)/$(PLACED_STAGE).def
 check-floorplan: $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/$(PLACED_STAGE).def
 	python3 scripts/check_floorplan.py $^
 
-# Every result from the committed files to the GDS, the whole sign-off and the
-# own checks of the targets that sign-off does not measure. Each check runs even
-# when one before it fails, and the summary lists every verdict.
-OWN_CHECKS = clock-report idle-power check-floorplan scan-sim reset-sim reset-sim-place
+# Every result from the committed files to the GDS, the whole sign-off, the own
+# checks of the targets that sign-off does not measure, and the hand-off views
+# with their check. Every own check runs even when the sign-off or another check
+# fails, and the target fails unless the verdict is SIGNOFF PASS and every own
+# check passed. SIGNOFF_ARGS adds options such as --release.
+OWN_CHECKS = clock-report idle-power check-floorplan scan-sim reset-sim reset-sim-place handoff check-handoff
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 signoff: final
 	@mkdir -p build/signoff
-	-signoff run signoff/cme.toml --out build/signoff/cme -j $(THREADS) | tee build/signoff/cme.log
-	@failed=""; for check in $(OWN_CHECKS); do \
+	@status=0; signoff run signoff/cme.toml --out build/signoff/cme -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    | tee build/signoff/cme.log || status=$$?; \
+	failed=""; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check PLACED_STAGE=8_final SIM_STAGE=8_final || failed="$$failed $$check"; \
 	done; \
-	tail -1 build/signoff/cme.log; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed: $(OWN_CHECKS)"
+	verdict=$$(tail -1 build/signoff/cme.log); \
+	echo "sign-off exit $$status: $$verdict"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; else echo "own checks passed: $(OWN_CHECKS)"; fi; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "make signoff: FAIL, the verdict is not SIGNOFF PASS"; exit 1;; esac; \
+	if [ $$status -ne 0 ] || [ -n "$$failed" ]; then echo "make signoff: FAIL"; exit 1; fi; \
+	echo "make signoff: PASS"
 
 # the checks of every landing; the whole sign-off is make signoff, outside CI
 ci:
-	signoff run signoff/cme.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+	signoff run signoff/cme.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j 8
 	$(MAKE) place
 	$(MAKE) eq-place
 	$(MAKE) early check-floorplan scan-sim PLACED_STAGE=5_place SIM_STAGE=5_place

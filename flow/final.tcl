@@ -1,4 +1,4 @@
-set design_input $::env(FLOW_BUILD)/7_route.odb
+set design_input $::env(FLOW_BUILD)/7_eco.odb
 source [file dirname [info script]]/common.tcl
 
 # fast corner beside the slow one
