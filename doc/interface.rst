@@ -324,36 +324,36 @@ unmapped address returns ``SLVERR`` (2), with read data zero, and the write
 does nothing. Mapped addresses return ``OKAY`` (0); a write to a read-only
 register changes nothing.
 
-======= ================= ====== ============ ==================================
-offset  name              access reset        contents
-======= ================= ====== ============ ==================================
-0x000   ``ID``            RO     0x434D4501   block identifier and version
-0x004   ``CTRL``          RW     0x00000001   0 ``JOB_ENABLE``; 1 ``COUNTER_CLEAR``
-                                              (write 1 clears every counter,
-                                              reads 0)
-0x008   ``STATUS``        RO     0x00000000   0 ``BUSY`` (a job taken and its
-                                              job-end descriptor not yet
-                                              accepted); 15:8 tag of the last
-                                              job taken
-0x00C   ``EVENTS``        RW1C   0x00000000   0 ``DONE`` (a job-end descriptor
-                                              was accepted); 1 ``MALFORMED``;
-                                              2 ``STALE``; 3 ``EXCESS``;
-                                              4 ``ORDER``
-0x010   ``JOBS``          RO     0            job-end descriptors accepted
-0x014   ``RECORDS_IN``    RO     0            records leaving the merge tree
-0x018   ``RECORDS_OUT``   RO     0            records sent on the write stream
-0x01C   ``RECORDS_DROPPED`` RO   0            shadowed records and tombstones
-                                              dropped
-0x020   ``BLOCKS_PASSED`` RO     0            passed descriptors sent
-0x024   ``BLOCKS_FETCHED`` RO    0            blocks fetched
-0x028   ``BLOCKS_WRITTEN`` RO    0            rebuilt descriptors sent
-0x02C   ``STALE_BEATS``   RO     0            return beats with an old epoch
-0x030   ``EXCESS_BEATS``  RO     0            return beats not asked for
-0x034   ``MALFORMED_BEATS`` RO   0            job beats discarded
-0x038   ``ORDER_ERRORS``  RO     0            records dropped out of order
-0x040   ``SCORE``         RO     0x00000000   31 valid; 14:8 count; 5:0 index
-                                              of the last score job
-======= ================= ====== ============ ==================================
+======= =================== ====== ============ ==================================
+offset  name                access reset        contents
+======= =================== ====== ============ ==================================
+0x000   ``ID``              RO     0x434D4501   block identifier and version
+0x004   ``CTRL``            RW     0x00000001   0 ``JOB_ENABLE``; 1 ``COUNTER_CLEAR``
+                                                (write 1 clears every counter,
+                                                reads 0)
+0x008   ``STATUS``          RO     0x00000000   0 ``BUSY`` (a job taken and its
+                                                job-end descriptor not yet
+                                                accepted); 15:8 tag of the last
+                                                job taken
+0x00C   ``EVENTS``          RW1C   0x00000000   0 ``DONE`` (a job-end descriptor
+                                                was accepted); 1 ``MALFORMED``;
+                                                2 ``STALE``; 3 ``EXCESS``;
+                                                4 ``ORDER``
+0x010   ``JOBS``            RO     0            job-end descriptors accepted
+0x014   ``RECORDS_IN``      RO     0            records leaving the merge tree
+0x018   ``RECORDS_OUT``     RO     0            records sent on the write stream
+0x01C   ``RECORDS_DROPPED`` RO     0            shadowed records and tombstones
+                                                dropped
+0x020   ``BLOCKS_PASSED``   RO     0            passed descriptors sent
+0x024   ``BLOCKS_FETCHED``  RO     0            blocks fetched
+0x028   ``BLOCKS_WRITTEN``  RO     0            rebuilt descriptors sent
+0x02C   ``STALE_BEATS``     RO     0            return beats with an old epoch
+0x030   ``EXCESS_BEATS``    RO     0            return beats not asked for
+0x034   ``MALFORMED_BEATS`` RO     0            job beats discarded
+0x038   ``ORDER_ERRORS``    RO     0            records dropped out of order
+0x040   ``SCORE``           RO     0x00000000   31 valid; 14:8 count; 5:0 index
+                                                of the last score job
+======= =================== ====== ============ ==================================
 
 Counters are 32 bits and wrap. A counter is the engine's state: it is cleared
 by a core reset and by ``CTRL.COUNTER_CLEAR``, and not by a register reset

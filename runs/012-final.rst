@@ -1,5 +1,5 @@
 012 Layout of the frozen RTL and third whole sign-off
-====================================================
+=====================================================
 
 The flow ran from the frozen RTL to the GDS at commit ``330508a`` in about a
 quarter of an hour on 4 threads, with the clock tree settings that run 011

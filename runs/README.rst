@@ -16,8 +16,8 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 003  first placement, 8 runs   f023421  placement  +43.5       0                                48,346
 003  first placement, 6 runs   ec59ee4  placement  +73.3       0                                39,261
 004  first route and GDS       7fa55d7  GDS        +2.4        0    +5.0     0     0            40,904
-005  equivalence proved        909405d  placement  exit 0, 21 s
-006  idle power 6.4 %         a789451  GDS
+005  equivalence proved, 21 s  909405d  placement  exit 0
+006  idle power 6.4 %          a789451  GDS
 007  first whole sign-off      65582b4  sign-off   +39.7       0    +2.1     0     0            40,904
 008  order queue of eight      d413b2b  GDS        +7.4        0    +1.6     0     0            42,315
 009  second whole sign-off     d413b2b  sign-off   +20.1       0    +2.0     0     0            42,315
