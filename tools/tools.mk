@@ -1,6 +1,7 @@
 # synthesis, with SLVT left to the router's repair
 SYNTH = gatesyn tools/synth.tcl
 SYNTH_VT = RVT LVT
+SYNTH_UNITS = gatesyn tools/synth_units.tcl
 REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -G RUNS=$(RUNS)
 
 # layout, and hooks that give a stage the router's own commands and options
