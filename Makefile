@@ -44,7 +44,7 @@ STAGE_BEFORE_8_final = $(FLOW_BUILD)/7_eco.odb
 STAGE_INPUTS_8_final = flow/merge_gds.py
 FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl flow/idle_power.tcl flow/handoff.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: all synth floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
+.PHONY: all synth unit-size floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
 .PHONY: scan-sim reset-sim reset-sim-place idle-power handoff
 
@@ -59,6 +59,21 @@ cts: $(FLOW_BUILD)/6_cts.odb
 route: $(FLOW_BUILD)/7_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
 final: $(FLOW_BUILD)/8_final.odb
+
+# cells, flip-flops and area by unit, from a synthesis that keeps every module
+UNIT_BUILD = build/units
+UNIT_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+unit-size:
+	@mkdir -p $(UNIT_BUILD)
+	rm -rf $(UNIT_BUILD)/stages $(UNIT_BUILD)/synth.v $(UNIT_BUILD)/units.v $(UNIT_BUILD)/unit_size.rst
+	printf '%s\n' $(RTL_FILES) > $(UNIT_BUILD)/files.f
+	SYNTH_FILES=$(UNIT_BUILD)/files.f SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_TOP=$(TOP) \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_VT="$(SYNTH_VT)" SYNTH_OUT=$(UNIT_BUILD) SYNTH_THREADS=$(THREADS) \
+	    $(SYNTH_UNITS) > $(UNIT_BUILD)/synth.log 2>&1 || { tail -20 $(UNIT_BUILD)/synth.log; exit 1; }
+	python3 scripts/unit_size.py --hierarchy $(UNIT_BUILD)/synth.v --netlist $(UNIT_BUILD)/units.v \
+	    --log $(UNIT_BUILD)/synth.log --liberty $(EQUIV_LIBS) --lef $(UNIT_MACRO_LEFS) \
+	    --split u_tree --unscanned u_core_reset u_reg_reset $(if $(UNIT_FLAT),--flat $(UNIT_FLAT)) \
+	    --out $(UNIT_BUILD)/unit_size.rst
 
 # Content stamps: a stamp holds the hash of its stage's inputs and settings, and is rewritten
 # only when that hash changes, so a stage reruns on new content and never on a new date alone.

@@ -38,30 +38,30 @@ stream, and sends descriptors in the order blocks close.
 Units
 -----
 
-================== =================== =====================================================
-unit               module              function
-================== =================== =====================================================
-job intake         ``cme_job``         takes job beats, checks them, holds the run
-                                       parameters, starts the job, sends the job-end
-                                       descriptor, drives the root clock enable
-reader             ``cme_reader``      read requests, credits, fence pacing, epoch,
-                                       return checks and routing, drain window
-interval gate      ``cme_gate``        fence banks, pass or fetch decisions
-record unpacker    ``cme_unpacker``    one per run: order queue, pad drop, key order
-                                       check, pass markers, end of run, leaf credits
-prefetch pair      ``cme_prefetch_pair`` one per pair of runs: the two prefetch macros
-                                       that hold both runs' slots
-merge tree         ``cme_merge_tree``  ``RUNS - 1`` nodes of ``cme_merge_node``
-filter             ``cme_filter``      shadowed versions and tombstones
-block packer       ``cme_packer``      output ring, write stream, descriptors
-range scorer       ``cme_scorer``      key tables and the overlap count
-registers          ``cme_regs``        AXI4-Lite slave, counters, events
-clocks             ``cme_clocks``      ``reg_clk`` gate and phase, engine root enable
-clock gate         ``cme_clock_gate``  the wrapped ICG cell, test enable on ``scan_en``
-reset synchronizer ``cme_reset_sync``  two flip-flops on ``core_clk``
-memory wrappers    ``cme_sram_64x256``, the only modules that instantiate macros
+================== ======================= =====================================================
+unit               module                  function
+================== ======================= =====================================================
+job intake         ``cme_job``             takes job beats, checks them, holds the run
+                                           parameters, starts the job, sends the job-end
+                                           descriptor, drives the root clock enable
+reader             ``cme_reader``          read requests, credits, fence pacing, epoch,
+                                           return checks and routing, drain window
+interval gate      ``cme_gate``            fence banks, pass or fetch decisions
+record unpacker    ``cme_unpacker``        one per run: order queue, pad drop, key order
+                                           check, pass markers, end of run, leaf credits
+prefetch pair      ``cme_prefetch_pair``   one per pair of runs: the two prefetch macros
+                                           that hold both runs' slots
+merge tree         ``cme_merge_tree``      ``RUNS - 1`` nodes of ``cme_merge_node``
+filter             ``cme_filter``          shadowed versions and tombstones
+block packer       ``cme_packer``          output ring, write stream, descriptors
+range scorer       ``cme_scorer``          key tables and the overlap count
+registers          ``cme_regs``            AXI4-Lite slave, counters, events
+clocks             ``cme_clocks``          ``reg_clk`` gate and phase, engine root enable
+clock gate         ``cme_clock_gate``      the wrapped ICG cell, test enable on ``scan_en``
+reset synchronizer ``cme_reset_sync``      two flip-flops on ``core_clk``
+memory wrappers    ``cme_sram_64x256``,    the only modules that instantiate macros
                    ``cme_sram_256x64``
-================== =================== =====================================================
+================== ======================= =====================================================
 
 Shared constants stand in ``cme_pkg``.
 
@@ -296,6 +296,116 @@ standard-cell area plus macro area, divided by the 54% starting utilization,
 in a near-square core. At ``RUNS = 6`` the macros take
 12 x 33.25 x 46.80 + 6 x 16.72 x 42.00 = 22,887 um2.
 
+Planned size
+~~~~~~~~~~~~
+
+The planned size is that of the frozen netlist at ``RUNS = 6``, about 89,300
+cells and 28,800 flip-flops (89,285 standard cells, 18 macros and 28,785
+flip-flops). The first estimate of about 48,000 cells and 18,000 flip-flops
+was made for ``RUNS = 8`` before the RTL was written (run 001), and it
+undercounted the storage of 258-bit tokens. Counted from the RTL, the token
+queues and registers hold 19,316 flip-flops at ``RUNS = 8``, more than the
+whole estimate, and 14,616 at ``RUNS = 6``, half of all flip-flops. The logic
+around them was undercounted as well, because the estimate gives 2.7 cells
+for each flip-flop and the netlist has 3.1. The units on the token path
+(unpackers, merge nodes, filter and packer) hold 61,499 cells and 21,213
+flip-flops.
+
+The table below is written by ``make unit-size`` into
+``build/units/unit_size.rst``. It comes from a synthesis of the frozen RTL
+(commit ``d00e384``) in which every module is kept while logic is still
+optimised across the module borders, with the libraries, threshold flavours
+(RVT and LVT), register policy and dont-use list of ``make synth``. Its netlist has the same 89,303 cells and
+the same 36,787.3 um2 of Liberty area as the flat netlist of the frozen run,
+and every one of the 127 cell types appears in both in the same number, so the
+two counts do not differ.
+
+Each cell is counted in the instance of ``cme`` whose module holds it, and the
+merge tree is split into its five nodes. Synthesis leaves 4,620 cells at the
+top level of ``cme`` and 5,682 at the top level of the tree. They are mostly
+inverters on flip-flop outputs and, in the tree, the winner multiplexers that
+write into a parent's queue. Each of these cells is counted in the unit that
+drives all of its inputs, directly or through other such cells. The 133 cells
+that read more than one unit, or only ports and constants, form the glue row
+of ``cme``, and 4 cells of the tree form its own row. The reset rows therefore
+include the buffers of the reset nets. The count fails if a cell of the flat
+netlist sits in no module, or if the rows do not add up to the cells,
+flip-flops and area that synthesis reports.
+
+Area is the standard-cell area by Liberty. The column with scan counts every
+flip-flop except the four of the reset synchronizers with the area of the SDFH
+cell of the same drive and flavour (0.3645 um2 for SDFHx1 against 0.2916 um2
+for DFFHQNx1), as the floorplan stage swaps them. Its total is the 16,549 um2
+used for the outline below. Macro area is the LEF footprint.
+
+======================== ================= ====== ========== ========== =============== ====== ================
+instance                 module             cells flip-flops area (um2) with scan (um2) macros macro area (um2)
+======================== ================= ====== ========== ========== =============== ====== ================
+g_pair[0].u_pair         cme_prefetch_pair  2,381        552      335.7           375.9      2          3,112.2
+g_pair[1].u_pair         cme_prefetch_pair  2,376        552      335.4           375.7      2          3,112.2
+g_pair[2].u_pair         cme_prefetch_pair  2,393        552      336.4           376.7      2          3,112.2
+g_run[0].u_unpacker      cme_unpacker       5,528      1,598      860.9           977.4
+g_run[1].u_unpacker      cme_unpacker       5,681      1,598      867.6           984.1
+g_run[2].u_unpacker      cme_unpacker       5,627      1,598      864.6           981.1
+g_run[3].u_unpacker      cme_unpacker       5,689      1,598      856.3           972.8
+g_run[4].u_unpacker      cme_unpacker       5,823      1,598      860.0           976.5
+g_run[5].u_unpacker      cme_unpacker       5,774      1,598      864.3           980.8
+u_clocks                 cme_clocks             8          2        1.2             1.3
+u_core_reset             cme_reset_sync        10          2        3.1             3.1
+u_filter                 cme_filter           826        389      151.0           179.4
+u_gate                   cme_gate           8,868      2,389    1,336.3         1,510.5      6          4,213.4
+u_job                    cme_job            1,749      1,250      404.8           495.9
+u_packer                 cme_packer         7,856      2,594    1,258.4         1,447.5      4          6,224.4
+u_reader                 cme_reader         5,354      1,219      762.3           851.2
+u_reg_reset              cme_reset_sync         5          2        0.7             0.7
+u_regs                   cme_regs           2,197        481      291.1           326.2
+u_scorer                 cme_scorer         2,312        571      331.5           373.2      2          3,112.2
+u_tree.g_leaf[0].u_node  cme_merge_node     3,756      2,094      803.6           956.2
+u_tree.g_leaf[1].u_node  cme_merge_node     3,731      2,094      802.2           954.8
+u_tree.g_leaf[2].u_node  cme_merge_node     3,717      2,094      802.0           954.7
+u_tree.g_upper[3].u_node cme_merge_node     3,456      1,050      599.0           675.5
+u_tree.g_upper[4].u_node cme_merge_node     4,031      1,310      709.8           805.3
+u_tree (own logic)       cme_merge_tree         4          0        0.2             0.2
+cme                      glue                 133          0       12.0            12.0
+------------------------ ----------------- ------ ---------- ---------- --------------- ------ ----------------
+total                                      89,285     28,785   14,450.5        16,548.7     18         22,886.6
+======================== ================= ====== ========== ========== =============== ====== ================
+
+The token queues are sized by the loop or the latency that each must cover at
+one token a cycle. An entry holds 258 bits, and a ring queue adds one-hot
+pointers, fill flags, a head flag and a credit flag (14 flip-flops for four
+entries and 8 for two).
+
+======================== ===== ======= ===================================== ========== ======
+storage                  count entries depth set by                          flip-flops total
+                                                                             each
+======================== ===== ======= ===================================== ========== ======
+unpacker token queue     6     3       room is reserved at issue and the     780        4,680
+                                       item arrives two cycles later, while
+                                       one entry is on the leaf
+leaf node input queue    6     4       credit loop of three cycles, through  1,046      6,276
+                                       the unpacker's send register, and one
+                                       spare entry
+upper node input queue   4     2       credit loop of two cycles, since the  524        2,096
+                                       child writes its winner straight
+                                       into the entry
+root output register     1     1       register toward filter and packer     259        259
+filter output register   1     1       register toward the packer            259        259
+packer input queue       1     4       root credit loop of four cycles,      1,046      1,046
+                                       through the root and filter
+                                       registers
+total                    19                                                             14,616
+======================== ===== ======= ===================================== ========== ======
+
+The unpacker figure includes its token count, its leaf credits and its send
+flag, and the register figures include their valid flag. With an odd
+``RUNS`` the unpaired run adds a four-entry queue of leaf depth to an upper
+node. The prefetch pairs hold records rather than tokens, in their macros and
+in a 256-bit holding register and a 256-bit read register for each pair.
+
+Outline
+~~~~~~~
+
 The RTL was frozen at commit ``d00e384``, after the root enable was folded
 into the leaf gates. Its netlist has 16,549 um2 of standard cells after the
 scan swap, which gives (16,549 + 22,887) / 0.54 = 73,028 um2. With the core
@@ -344,6 +454,25 @@ macros' M4 supply pins. An M7, M8 and M9 mesh (M7 0.544 um straps at
 straps, which are the block's supply pins. M8 and M9 carry no signal. The
 drop analysis assumes 1.5 mW for each macro and a bump array on M9; the
 static drop must stay within 3% on VDD and on VSS.
+
+The M9 straps run the full height of the die in pairs, VDD at
+x = 7.2 + 21.6k um and VSS 3.2 um to its west, 13 of each across the
+270.216 um width. The assumed bump array is derived from the frozen outline
+and these straps:
+
+======================= ==================================================
+columns                 every second strap pair, VDD at x = 28.8 + 43.2k um
+                        and VSS at x = 25.6 + 43.2k um (k = 0 to 5)
+rows                    the centres of five equal bands of the 270.270 um
+                        height, y = 27.027 + 54.054k um (k = 0 to 4)
+pitch                   43.2 um by 54.054 um for each rail
+points                  30 for each rail, one for every 2,434 um2 of die
+======================= ==================================================
+
+The columns stand within 1.7 um of symmetry about the die centre. Each point
+stands for a bump that the chip joins to that strap. The drop figure holds
+only where the chip delivers the supply at these points with no further
+drop, which the integration notes state as a requirement on the chip.
 
 Clock tree
 ----------

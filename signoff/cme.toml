@@ -48,8 +48,8 @@ reason = "scan flops are swapped after the floorplan and chains stitched after t
 [power]
 workload = "test=workload"
 
-# An assumed bump array on M9, not a feed along every strap: every second
-# strap of each rail, in five rows about 53 um apart, on the outline of the
-# first routed runs (266.6 x 267.0 um).
-sources.VDD = [["M9", 28.8, 26.7], ["M9", 28.8, 80.1], ["M9", 28.8, 133.5], ["M9", 28.8, 186.9], ["M9", 28.8, 240.3], ["M9", 72.0, 26.7], ["M9", 72.0, 80.1], ["M9", 72.0, 133.5], ["M9", 72.0, 186.9], ["M9", 72.0, 240.3], ["M9", 115.2, 26.7], ["M9", 115.2, 80.1], ["M9", 115.2, 133.5], ["M9", 115.2, 186.9], ["M9", 115.2, 240.3], ["M9", 158.4, 26.7], ["M9", 158.4, 80.1], ["M9", 158.4, 133.5], ["M9", 158.4, 186.9], ["M9", 158.4, 240.3], ["M9", 201.6, 26.7], ["M9", 201.6, 80.1], ["M9", 201.6, 133.5], ["M9", 201.6, 186.9], ["M9", 201.6, 240.3], ["M9", 244.8, 26.7], ["M9", 244.8, 80.1], ["M9", 244.8, 133.5], ["M9", 244.8, 186.9], ["M9", 244.8, 240.3]]
-sources.VSS = [["M9", 25.6, 26.7], ["M9", 25.6, 80.1], ["M9", 25.6, 133.5], ["M9", 25.6, 186.9], ["M9", 25.6, 240.3], ["M9", 68.8, 26.7], ["M9", 68.8, 80.1], ["M9", 68.8, 133.5], ["M9", 68.8, 186.9], ["M9", 68.8, 240.3], ["M9", 112.0, 26.7], ["M9", 112.0, 80.1], ["M9", 112.0, 133.5], ["M9", 112.0, 186.9], ["M9", 112.0, 240.3], ["M9", 155.2, 26.7], ["M9", 155.2, 80.1], ["M9", 155.2, 133.5], ["M9", 155.2, 186.9], ["M9", 155.2, 240.3], ["M9", 198.4, 26.7], ["M9", 198.4, 80.1], ["M9", 198.4, 133.5], ["M9", 198.4, 186.9], ["M9", 198.4, 240.3], ["M9", 241.6, 26.7], ["M9", 241.6, 80.1], ["M9", 241.6, 133.5], ["M9", 241.6, 186.9], ["M9", 241.6, 240.3]]
+# Assumed bump array on M9, as derived in the plan's power grid section: one
+# site on every second strap pair (43.2 um pitch), in five rows of the frozen
+# 270.27 um height (54.054 um pitch), each site feeding its rail's strap.
+sources.VDD = [["M9", 28.8, 27.027], ["M9", 28.8, 81.081], ["M9", 28.8, 135.135], ["M9", 28.8, 189.189], ["M9", 28.8, 243.243], ["M9", 72.0, 27.027], ["M9", 72.0, 81.081], ["M9", 72.0, 135.135], ["M9", 72.0, 189.189], ["M9", 72.0, 243.243], ["M9", 115.2, 27.027], ["M9", 115.2, 81.081], ["M9", 115.2, 135.135], ["M9", 115.2, 189.189], ["M9", 115.2, 243.243], ["M9", 158.4, 27.027], ["M9", 158.4, 81.081], ["M9", 158.4, 135.135], ["M9", 158.4, 189.189], ["M9", 158.4, 243.243], ["M9", 201.6, 27.027], ["M9", 201.6, 81.081], ["M9", 201.6, 135.135], ["M9", 201.6, 189.189], ["M9", 201.6, 243.243], ["M9", 244.8, 27.027], ["M9", 244.8, 81.081], ["M9", 244.8, 135.135], ["M9", 244.8, 189.189], ["M9", 244.8, 243.243]]
+sources.VSS = [["M9", 25.6, 27.027], ["M9", 25.6, 81.081], ["M9", 25.6, 135.135], ["M9", 25.6, 189.189], ["M9", 25.6, 243.243], ["M9", 68.8, 27.027], ["M9", 68.8, 81.081], ["M9", 68.8, 135.135], ["M9", 68.8, 189.189], ["M9", 68.8, 243.243], ["M9", 112.0, 27.027], ["M9", 112.0, 81.081], ["M9", 112.0, 135.135], ["M9", 112.0, 189.189], ["M9", 112.0, 243.243], ["M9", 155.2, 27.027], ["M9", 155.2, 81.081], ["M9", 155.2, 135.135], ["M9", 155.2, 189.189], ["M9", 155.2, 243.243], ["M9", 198.4, 27.027], ["M9", 198.4, 81.081], ["M9", 198.4, 135.135], ["M9", 198.4, 189.189], ["M9", 198.4, 243.243], ["M9", 241.6, 27.027], ["M9", 241.6, 81.081], ["M9", 241.6, 135.135], ["M9", 241.6, 189.189], ["M9", 241.6, 243.243]]
