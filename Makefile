@@ -46,7 +46,7 @@ FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) f
 
 .PHONY: all synth unit-size floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
-.PHONY: scan-sim reset-sim reset-sim-place idle-power handoff
+.PHONY: scan-sim reset-sim reset-sim-place idle-power handoff check-handoff drc-draws drc-markers
 
 all: place
 
@@ -208,10 +208,15 @@ handoff: $(FLOW_BUILD)/8_final.odb
 	cp $(FLOW_BUILD)/8_final.gds $(HANDOFF)/cme.gds
 	cp $(FLOW_BUILD)/8_final.v $(HANDOFF)/cme.v
 	cp $(FLOW_BUILD)/8_final.spef $(HANDOFF)/cme.spef
-	cp $(FUNC_SDC) constraints/cme_handoff.sdc $(HANDOFF)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/cme_handoff.sdc $(HANDOFF)/
 	$(MAKE) --no-print-directory clock-report
 	cp $(FLOW_BUILD)/cme_clock.txt $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+# the written views against the final layout and against flat timing of a small top
+check-handoff:
+	python3 scripts/check_handoff.py --handoff $(HANDOFF) --def $(FLOW_BUILD)/8_final.def \
+	    --platform $(PLATFORM_DIR) --router '$(PNR)' --out $(FLOW_BUILD)/handoff_check
 
 # checks of a placed stage before routing
 PLACED_STAGE ?= 5_place
@@ -220,6 +225,22 @@ early: $(FLOW_BUILD)/$(PLACED_STAGE).def
 
 check-floorplan: $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/$(PLACED_STAGE).def
 	python3 scripts/check_floorplan.py $^
+
+# The design rule check of the sign-off runs on a draw of the die's windows. More
+# draws, each with its own seed and folder, and the union of their windows with
+# every marker by rule and by the kind of shape it sits on.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+DRC_JOBS ?= 4
+DRC_DRAWS = $(foreach seed,$(DRC_SEEDS),build/signoff/drc-$(seed))
+DRC_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(UNIT_MACRO_LEFS)
+drc-draws: $(DRC_DRAWS)
+$(DRC_DRAWS): build/signoff/drc-%: $(FLOW_BUILD)/8_final.def
+	signoff run signoff/cme.toml --only drc --seed $* -j $(DRC_JOBS) -D flow=$(FLOW_BUILD) --out $@ > $@.log
+	tail -1 $@.log
+
+drc-markers:
+	python3 scripts/drc_markers.py --def $(FLOW_BUILD)/8_final.def --lef $(DRC_LEFS) \
+	    --out $(FLOW_BUILD)/drc_markers.txt $(wildcard build/signoff/cme/drc) $(addsuffix /drc,$(DRC_DRAWS))
 
 # Every result from the committed files to the GDS, the whole sign-off, the own
 # checks of the targets that sign-off does not measure, and the hand-off views

@@ -37,6 +37,9 @@ write_spef $handoff/cme_$corner.spef
 read_spef $handoff/cme_$corner.spef
 file delete $handoff/cme_$corner.spef
 
+# The model keeps the derates in its setup, hold, pulse width and period checks,
+# but writes its clock-to-output arcs and clock tree paths without them. The top
+# derates those as it derates its own cells.
 set model_file $handoff/cme_$corner.lib
 write_timing_model -scene $corner -library_name cme_$corner -cell_name cme $model_file
 
