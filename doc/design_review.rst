@@ -14,7 +14,7 @@ design.
 
 Runs named ``test=...`` are runs of the top-level testbench, all of which
 pass on the RTL. Sign-off checks named here passed in the whole sign-off of
-run 013.
+run 015.
 
 Findings
 --------
@@ -45,9 +45,9 @@ Findings
      - high
      - Reset forces every clock gate open. The job intake and the root enable
        logic are on the ungated branch.
-     - Four-state reset simulation on the RTL and the placed netlist (run
-       003 and 012), gate-level reset from a random start state (sign-off
-       gatesim, run 013), ``test=reset_core`` under
+     - Four-state reset simulation on the RTL and on the placed and final
+       netlists (runs 003, 012 and 015), gate-level reset from a random start
+       state (sign-off gatesim, run 015), ``test=reset_core`` under
        backpressure, ``test=idle`` (first job after idle)
    * - R3
      - The ``reg_clk`` phase flip-flop is cleared by the register reset, so a
@@ -111,7 +111,8 @@ Findings
        enable is folded into the leaf gates, and the clock cells are SLVT,
        because LVT cells left the insertion delay 38 ps over.
      - Clock report of the routed design, measured with the late derate:
-       346.1 ps (runs 011 and 012)
+       346.2 ps from the clock source through the driving cell of the
+       constraints, 321.1 ps from the pin (run 015)
    * - R11
      - A column holding all fence banks and both key tables is taller
        than the core.
@@ -127,8 +128,8 @@ Findings
      - The phase output flip-flop is placed at the pin, and a faster
        threshold voltage is allowed on that path.
      - Placed timing of ``axi_phase`` (run 003, +73 ps at the slow corner
-       with ideal clocks); signed-off timing of every path, +47.2 ps at
-       worst (run 013)
+       with ideal clocks); signed-off timing of every path, +46.0 ps at
+       worst (run 015)
    * - C1
      - Both resets asserted together return the epoch to its power-up value
        of 0. Late returns of the cut job then match the epoch of the next

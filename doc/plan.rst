@@ -498,7 +498,9 @@ still took five to six buffer levels. Two more changes closed the rest (run
   37.5 ps, which takes a level out of the larger gated branches. The
   sign-off limit on clock slew is 60 ps at the typical corner.
 
-The routed tree of run 012 reaches its latest register after 346.1 ps.
+The routed tree of run 015 reaches its latest register after 346.2 ps from
+the clock source, through the driving cell that the constraints put on
+``core_clk``, and after 321.1 ps from the pin.
 
 Macro clock pins are clocked earlier than the flip-flops beside them by their
 internal clock delay (50 ps for 256x64, 80 ps for 64x256), so skew counted

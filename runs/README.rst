@@ -28,6 +28,8 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 013  SIGNOFF PASS              fc0df76  sign-off   +47.2       0    +4.1     0     0            42,055
 014  make signoff, clean       740f51d  sign-off   +47.2       0    +4.1     0     0            42,055
      clone
+015  hold ECO, drop on the     69fc68d  sign-off   +46.0       0    +12.7    0     0            42,483
+     frozen outline, views
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire
