@@ -131,8 +131,11 @@ release:
   window against about 230 of V2.M3 and V4.M5). With the ECO's hold repair
   held to a setup margin of 35 ps, that layout passed slack (+65.0 ps setup
   at SS, +12.4 ps hold at FF), electrical, power, clocks and ir (2.76 %) in a
-  partial sign-off. Its whole sign-off and release run did not fit into this
-  session, so it stays a trial for the next change.
+  partial sign-off. Its full design rule draw of seed 1 then failed on a
+  judged rule, V5.M5.EN.1 (two markers at about (113.8, 265.5) um, an M5
+  enclosure of V5 near the north edge), against 91,656 stock markers where the
+  release layout has 107,978 in the same draw. It stays a trial for the next
+  change, which must mend that enclosure first.
 - V6.M7: M7 straps one cut wide (0.032 um) would add, by estimate, about
   0.4 % of drop at the assumed bumps. The kit's 0.288 um power vias with
   0.288 um M7 straps removed V6.M7 and V4.M5 in an earlier trial, but brought

@@ -68,7 +68,8 @@ Open:
   V4.M5, V5.M6, V6.M7, V7.M8), which are the project's own shapes. V7.M8
   cannot be met with the kit's V7 cut under any M8 wire. A trial with M5
   straps one cut wide removed V2.M3 and V4.M5 and passed slack, power, drop
-  and clocks, but its whole sign-off did not fit into this release (run 015).
+  and clocks, but broke a judged M5 enclosure rule at two places, so it was
+  not taken into this release (run 015).
 - The memories have typical-only timing views and no layout; memory paths,
   memory power and the drop are estimates.
 - The drop rests on the assumed bump array, a requirement on the chip stated
