@@ -189,7 +189,7 @@ figure (mean of early and late)       value                 run
 ``core_clk`` mean arrival, FF         194.4 ps              015
 ``core_clk`` port register spread     23.7 ps (limit 50)    015
 ``reg_clk`` mean arrival, SS          290.0 ps              015
-``reg_clk`` port register spread      3.2 ps (limit 100)    013
+``reg_clk`` port register spread      3.2 ps (limit 100)    015
 clock slew at the registers, TT       41.3 ps (limit 60)    015
 ===================================== ===================== ==========
 
