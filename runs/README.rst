@@ -30,6 +30,8 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
      clone
 015  hold ECO, drop on the     69fc68d  sign-off   +46.0       0    +12.7    0     0            42,483
      frozen outline, views
+016  release run, not          6d95d5b  sign-off
+     finished
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

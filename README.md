@@ -13,7 +13,7 @@ chip as a hard block.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layout, flow and constraints are those of
+Release 1.0 is not yet tagged. Its candidate is commit `6d95d5b`; its release run (`make signoff SIGNOFF_ARGS=--release` from a clean clone) passed every check it reached but did not finish in the session that started it (run 016), so no `v1.0` tag stands yet. Its layout, flow and constraints are those of
 commit `69fc68d`, on which the whole sign-off passed from a clean clone with
 an empty build folder (run 015: `SIGNOFF PASS cme: 28 passed`, with
 `make signoff` and all own checks, the hand-off views and their check). The
