@@ -13,11 +13,15 @@ chip as a hard block.
 
 ## Release 1.0
 
-Release 1.0 is not yet tagged. Its candidate is commit `6d95d5b`; its release run (`make signoff SIGNOFF_ARGS=--release` from a clean clone) passed every check it reached but did not finish in the session that started it (run 016), so no `v1.0` tag stands yet. Its layout, flow and constraints are those of
-commit `69fc68d`, on which the whole sign-off passed from a clean clone with
-an empty build folder (run 015: `SIGNOFF PASS cme: 28 passed`, with
-`make signoff` and all own checks, the hand-off views and their check). The
-release run of the tagged commit is recorded in runs/.
+Release 1.0 is the commit that carries the annotated tag `v1.0`; the tag
+is set only after its release run, `make signoff SIGNOFF_ARGS=--release` from
+a clean clone with an empty build folder, ends in `SIGNOFF PASS` with every
+own check, the hand-off views and their check passed. That run is recorded in
+runs/ as run 017 (a first attempt, run 016, did not finish in its session).
+Its layout, flow and constraints are those of commit `69fc68d`, on which the
+whole sign-off passed from a clean clone with an empty build folder (run 015:
+`SIGNOFF PASS cme: 28 passed`, with `make signoff` and all own checks, the
+hand-off views and their check); the figures below come from run 015.
 
 The RTL is frozen (commit `d00e384`), and with it the outline: die and core
 270.216 x 270.270 um (73,031 um2, against the die area goal of at most
