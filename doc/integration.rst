@@ -6,14 +6,18 @@ controller, delivered to the chip as one hard block. It was implemented and
 signed off as one flat ASAP7 level at 1.0 GHz. The layout of release 1.0
 holds 125,856 placed cells (tap and filler cells aside) and 18 SRAM macros in
 a square outline. It was built and signed off from a clean clone in run 015,
-and again in the release run 016. The ports and registers are specified in the
+and again in the release run 017 of release 1.0 (tag ``v1.0``). The ports and registers are specified in the
 Jeonju-CME interface, and the inside of the block in the Jeonju-CME design
 plan.
 
 Each figure below names the run that produced it. Figures marked "run 015
 views" are read from the hand-off views that ``make handoff`` wrote from the
-run 015 layout. Runs 015 and 016 built the same layout from the same flow
-files.
+run 015 layout. The release run 017 built the same layout from the same flow
+files: the same final DEF, the same hand-off views byte for byte, and the
+same sign-off, clock, power, scan, reset and hand-off check figures. Each
+figure marked run 015 that a whole ``make signoff`` measures is therefore
+also the release run's; the failure cases of the hand-off check were run in
+run 015 only.
 
 Outline and pins
 ----------------

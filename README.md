@@ -13,15 +13,15 @@ chip as a hard block.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries the annotated tag `v1.0`; the tag
-is set only after its release run, `make signoff SIGNOFF_ARGS=--release` from
-a clean clone with an empty build folder, ends in `SIGNOFF PASS` with every
-own check, the hand-off views and their check passed. That run is recorded in
-runs/ as run 017 (a first attempt, run 016, did not finish in its session).
-Its layout, flow and constraints are those of commit `69fc68d`, on which the
-whole sign-off passed from a clean clone with an empty build folder (run 015:
-`SIGNOFF PASS cme: 28 passed`, with `make signoff` and all own checks, the
-hand-off views and their check); the figures below come from run 015.
+Release 1.0 is commit `f493054`, tagged `v1.0` (annotated). Its release run,
+`make signoff SIGNOFF_ARGS=--release` from a clean clone of that commit with
+an empty build folder, gave `SIGNOFF PASS cme: 29 passed` with the release
+bars and nothing open, passed every own check, wrote the hand-off views and
+passed their check, in 147 minutes (run 017; a first attempt, run 016, did not
+finish in its session). It rebuilt the layout of run 015 (commit `69fc68d`)
+with the same final DEF, the same hand-off views byte for byte and the same
+figures, so the figures below name both runs. The picture is that layout
+(run 015). Commits after the tag change records and documents only.
 
 The RTL is frozen (commit `d00e384`), and with it the outline: die and core
 270.216 x 270.270 um (73,031 um2, against the die area goal of at most
@@ -33,20 +33,20 @@ change needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup and hold, both modes, slow, typical and fast corners, 5% OCV | no negative slack | setup +46.0 ps (SS), hold +12.7 ps (FF) | 015, `69fc68d` |
-| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 | 015, `69fc68d` |
-| die area (goal of the frozen outline) | at most 73,032 um2 | 73,031 um2 (270.216 x 270.270 um) | 015, `69fc68d` |
-| utilization at the floorplan, aspect | 54%, at most 1.3 | 54.00%, 1.000 | 015, `69fc68d` |
-| flops behind clock gates | at least 90% | 99.8% of 28,785 | 015, `69fc68d` |
-| SLVT cells | at most 32% | 3.4% of 125,856 | 015, `69fc68d` |
-| `core_clk` skew with macro clock delay | 80 ps | 67.7 ps | 015, `69fc68d` |
-| insertion delay, `core_clk` | 350 ps | 346.2 ps from the source, 321.1 ps from the pin | 015, `69fc68d` |
-| insertion delay, `reg_clk` | 420 ps | 316.6 ps from the source, 291.5 ps from the pin | 015, `69fc68d` |
-| hold buffers | under 10% of cell area | 9.2% (1,811.6 of 19,596.2 um2) | 015, `69fc68d` |
-| idle standard-cell power | at most 15% of full load | 10.6% (2.713 of 25.502 mW) | 015, `69fc68d` |
-| static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.41% VDD, 2.23% VSS (estimate) | 015, `69fc68d` |
-| planned size | about 89,300 cells, 28,800 flops (corrected; first estimate about 48,000) | 89,285 cells, 28,785 flops in synthesis | 015, `69fc68d`; plan from `d00e384` |
-| design rules | no marker outside the kit's stock classes | 0 judged; 255 of 784 windows drawn in two draws | 015, `69fc68d` |
+| setup and hold, both modes, slow, typical and fast corners, 5% OCV | no negative slack | setup +46.0 ps (SS), hold +12.7 ps (FF) | 017, `f493054` (015, `69fc68d`) |
+| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 | 017, `f493054` (015, `69fc68d`) |
+| die area (goal of the frozen outline) | at most 73,032 um2 | 73,031 um2 (270.216 x 270.270 um) | 017, `f493054` (015, `69fc68d`) |
+| utilization at the floorplan, aspect | 54%, at most 1.3 | 54.00%, 1.000 | 017, `f493054` (015, `69fc68d`) |
+| flops behind clock gates | at least 90% | 99.8% of 28,785 | 017, `f493054` (015, `69fc68d`) |
+| SLVT cells | at most 32% | 3.4% of 125,856 | 017, `f493054` (015, `69fc68d`) |
+| `core_clk` skew with macro clock delay | 80 ps | 67.7 ps | 017, `f493054` (015, `69fc68d`) |
+| insertion delay, `core_clk` | 350 ps | 346.2 ps from the source, 321.1 ps from the pin | 017, `f493054` (015, `69fc68d`) |
+| insertion delay, `reg_clk` | 420 ps | 316.6 ps from the source, 291.5 ps from the pin | 017, `f493054` (015, `69fc68d`) |
+| hold buffers | under 10% of cell area | 9.2% (1,811.6 of 19,596.2 um2) | 017, `f493054` (015, `69fc68d`) |
+| idle standard-cell power | at most 15% of full load | 10.6% (2.713 of 25.502 mW) | 017, `f493054` (015, `69fc68d`) |
+| static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.41% VDD, 2.23% VSS (estimate) | 017, `f493054` (015, `69fc68d`) |
+| planned size | about 89,300 cells, 28,800 flops (corrected; first estimate about 48,000) | 89,285 cells, 28,785 flops in synthesis | 017, `f493054` (015, `69fc68d`); plan from `d00e384` |
+| design rules | no marker outside the kit's stock classes | 0 judged; 255 of 784 windows drawn in two draws | 017, `f493054` (015, `69fc68d`) |
 
 The skew, insertion, gated share, hold buffer, SLVT, utilization and idle
 power figures come from the project's own scripts and the flow's reports;
