@@ -98,7 +98,7 @@ def windows_of(folder, die):
         layout = kdb.Layout()
         layout.read(path)
         top = layout.top_cell()
-        lefts, bottoms = [], []
+        lefts, bottoms, boxes = [], [], []
         for index in layout.layer_indexes():
             region = kdb.Region(top.begin_shapes_rec(index))
             if region.is_empty():
@@ -106,11 +106,18 @@ def windows_of(folder, die):
             box = region.bbox().to_dtype(layout.dbu)
             if box.width() < 12 and box.height() < 12:
                 lefts.append(box.left)
+                boxes.append(box)
                 bottoms.append(box.bottom)
         if not lefts:
             fail(f"{path} has no clipped shapes")
-        left = min(lefts)
-        bottom = min(bottoms)
+        # A layer that fills the whole clip box gives the window exactly;
+        # without one, the lowest left and bottom edges of the layers give it.
+        full = [box for box in boxes if box.width() > 10 and box.height() > 10]
+        if full:
+            left, bottom = full[0].left, full[0].bottom
+        else:
+            left = min(lefts)
+            bottom = min(bottoms)
         found.add((round((left + MARGIN_UM - die[0]) / pitch_x), round((bottom + MARGIN_UM - die[1]) / pitch_y)))
     if len(found) != len(files):
         fail(f"{folder}: {len(files)} window layouts map to {len(found)} windows")
