@@ -560,12 +560,13 @@ DRC and LVS                             passed           memories as their LEF p
 These points were not checked:
 
 * The design rule deck of the sign-off runs on a draw of 157 of the 784
-  windows of the die. Two draws were run on the release layout (the whole
-  run's and seed 1), which together cover 255 windows (32.5 % of the die); the draws only pick
-  windows that hold standard cells, so the windows over the macros alone were
-  never checked. The markers of the 13 rules that stock blocks also break
-  (108,347 in the whole run) were not judged; most lie on the supply grid's
-  vias and in the standard cells (run 015).
+  windows of the die. Eleven draws were run on the release layout (the
+  release run's and seeds 1 to 10, run 018), which together cover 454
+  windows (57.9 % of the die); the draws only pick windows that hold
+  standard cells, so the windows over the macros alone were never checked.
+  The markers of the rules that stock blocks also break (106,104 to 111,919
+  a draw) were not judged; most lie on the supply grid's vias and in the
+  standard cells (run 018).
 * The kit has no LVS deck. The LVS check traced the metal and vias of the GDS
   to the cell pins and extracted no device (run 015).
 * The equivalence check held ``scan_en`` at 0 (run 015).

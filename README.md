@@ -46,7 +46,7 @@ change needs a reason from a report, a review or a failing test.
 | idle standard-cell power | at most 15% of full load | 10.6% (2.713 of 25.502 mW) | 017, `f493054` (015, `69fc68d`) |
 | static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.41% VDD, 2.23% VSS (estimate) | 017, `f493054` (015, `69fc68d`) |
 | planned size | about 89,300 cells, 28,800 flops (corrected; first estimate about 48,000) | 89,285 cells, 28,785 flops in synthesis | 017, `f493054` (015, `69fc68d`); plan from `d00e384` |
-| design rules | no marker outside the kit's stock classes | 0 judged; 255 of 784 windows drawn in two draws | 017, `f493054` (015, `69fc68d`) |
+| design rules | no marker outside the kit's stock classes | 0 judged in each of eleven draws; 454 of 784 windows drawn | 017, `f493054` and 018 (draws of the same layout) |
 
 The skew, insertion, gated share, hold buffer, SLVT, utilization and idle
 power figures come from the project's own scripts and the flow's reports;
@@ -66,10 +66,11 @@ any verdict but `SIGNOFF PASS`; the hand-off views, built and checked by
 `make signoff`; the integration notes.
 
 Open:
-- The design rule deck ran on 255 of the die's 784 windows (two draws), and
-  only windows with standard cells are drawn. Its markers in the kit's stock
-  classes are not judged; about half lie on the supply grid's vias (V2.M3,
-  V4.M5, V5.M6, V6.M7, V7.M8), which are the project's own shapes. V7.M8
+- The design rule deck ran on 454 of the die's 784 windows in eleven draws
+  (run 018), and only windows with standard cells are drawn, so the windows
+  over the macros alone were never checked. Its markers in the kit's stock
+  classes are not judged; 181,067 of them lie on the supply grid's vias
+  (V2.M3, V4.M5, V5.M6, V6.M7, V7.M8), which are the project's own shapes. V7.M8
   cannot be met with the kit's V7 cut under any M8 wire. A trial with M5
   straps one cut wide removed V2.M3 and V4.M5 and passed slack, power, drop
   and clocks, but broke a judged M5 enclosure rule at two places, so it was
