@@ -32,9 +32,9 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
      frozen outline, views
 016  release run, not          6d95d5b  sign-off
      finished
-017  release 1.0, release     f493054  sign-off   +46.0       0    +12.7    0     0            42,483
+017  release 1.0, release      f493054  sign-off   +46.0       0    +12.7    0     0            42,483
      run, SIGNOFF PASS, v1.0
-018  eleven design rule        41478ad  drc                                     0 judged
+018  eleven design rule        41478ad  drc                                        0 judged
      draws, 454 of 784 windows
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
