@@ -560,10 +560,11 @@ DRC and LVS                             passed           memories as their LEF p
 These points were not checked:
 
 * The design rule deck of the sign-off runs on a draw of 157 of the 784
-  windows of the die. Eleven draws were run on the release layout (the
-  release run's and seeds 1 to 10, run 018), which together cover 454
-  windows (57.9 % of the die); the draws only pick windows that hold
-  standard cells, so the windows over the macros alone were never checked.
+  windows of the die. Fourteen draws were run on the release layout (the
+  release run's and seeds 1 to 10, run 018; seeds 11 to 13, run 019), which
+  together cover 473 windows (60.3 % of the die); the draws only pick
+  windows that hold standard cells, so the windows over the macros alone
+  were never checked.
   The markers of the rules that stock blocks also break (106,104 to 111,919
   a draw) were not judged; most lie on the supply grid's vias and in the
   standard cells (run 018).

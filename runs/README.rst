@@ -36,6 +36,9 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
      run, SIGNOFF PASS, v1.0
 018  eleven design rule        41478ad  drc                                        0 judged
      draws, 454 of 784 windows
+019  rebuilt, new machine,     fb4b5f5  sign-off   +46.0       0    +12.7    0     0            42,483
+     3 more draws, 473 of 784
+     windows
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

@@ -21,7 +21,10 @@ passed their check, in 147 minutes (run 017; a first attempt, run 016, did not
 finish in its session). It rebuilt the layout of run 015 (commit `69fc68d`)
 with the same final DEF, the same hand-off views byte for byte and the same
 figures, so the figures below name both runs. The picture is that layout
-(run 015). Commits after the tag change records and documents only.
+(run 015). Commits after the tag change records and documents only. On a
+new build machine with an empty cache, the committed files rebuilt the same
+final DEF, and `make signoff SIGNOFF_ARGS=--release` passed again with the
+same figures (run 019).
 
 The RTL is frozen (commit `d00e384`), and with it the outline: die and core
 270.216 x 270.270 um (73,031 um2, against the die area goal of at most
@@ -46,7 +49,7 @@ change needs a reason from a report, a review or a failing test.
 | idle standard-cell power | at most 15% of full load | 10.6% (2.713 of 25.502 mW) | 017, `f493054` (015, `69fc68d`) |
 | static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.41% VDD, 2.23% VSS (estimate) | 017, `f493054` (015, `69fc68d`) |
 | planned size | about 89,300 cells, 28,800 flops (corrected; first estimate about 48,000) | 89,285 cells, 28,785 flops in synthesis | 017, `f493054` (015, `69fc68d`); plan from `d00e384` |
-| design rules | no marker outside the kit's stock classes | 0 judged in each of eleven draws; 454 of 784 windows drawn | 017, `f493054` and 018 (draws of the same layout) |
+| design rules | no marker outside the kit's stock classes | 0 judged in each of fourteen draws; 473 of 784 windows drawn | 017, `f493054`; 018 and 019 (draws of the same layout) |
 
 The skew, insertion, gated share, hold buffer, SLVT, utilization and idle
 power figures come from the project's own scripts and the flow's reports;
@@ -66,8 +69,8 @@ any verdict but `SIGNOFF PASS`; the hand-off views, built and checked by
 `make signoff`; the integration notes.
 
 Open:
-- The design rule deck ran on 454 of the die's 784 windows in eleven draws
-  (run 018), and only windows with standard cells are drawn, so the windows
+- The design rule deck ran on 473 of the die's 784 windows in fourteen draws
+  (runs 018 and 019), and only windows with standard cells are drawn, so the windows
   over the macros alone were never checked. Its markers in the kit's stock
   classes are not judged; 181,067 of them lie on the supply grid's vias
   (V2.M3, V4.M5, V5.M6, V6.M7, V7.M8), which are the project's own shapes. V7.M8
