@@ -14,6 +14,7 @@ LOGS = $(FLOW_BUILD)/logs
 export FLOW_BUILD PLATFORM_DIR RUNS
 
 include tools/tools.mk
+include eco/eco.mk
 
 # design sources
 ifndef RTL_FILES
@@ -46,7 +47,7 @@ FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) f
 
 .PHONY: all synth unit-size floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
-.PHONY: scan-sim reset-sim reset-sim-place idle-power handoff check-handoff drc-draws drc-markers
+.PHONY: scan-sim reset-sim reset-sim-place idle-power handoff check-handoff drc-draws drc-markers signoff-1.0
 
 all: place
 
@@ -119,10 +120,19 @@ picture-final: $(FLOW_BUILD)/8_final.def
 	PICTURE_STAGE=8_final PICTURE_WIRES=true QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
 	    flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 
+# The checks of a finished layout read it from FINAL_BUILD, the flow's own
+# folder unless make signoff names the ECO's.
+FINAL_BUILD ?= $(FLOW_BUILD)
+FINAL_STAGE ?= 8_final
+FINAL = $(FINAL_BUILD)/$(FINAL_STAGE)
+FINAL_LOGS = $(FINAL_BUILD)/logs
+
 # skew, insertion delay and gated share of a stage after the tree
-CLOCK_STAGE ?= 8_final
-clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
-	CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) -log $(LOGS)/clock_report.log flow/clock_report.tcl | grep -E 'PASS|FAIL'
+CLOCK_STAGE ?= $(FINAL_STAGE)
+clock-report: $(FINAL_BUILD)/$(CLOCK_STAGE).odb
+	@mkdir -p $(FINAL_LOGS)
+	CLOCK_STAGE=$(CLOCK_STAGE) FLOW_BUILD=$(FINAL_BUILD) $(PNR) -log $(FINAL_LOGS)/clock_report.log flow/clock_report.tcl \
+	    | grep -E 'PASS|FAIL'
 
 # equivalence of a netlist of the flow with the RTL
 $(STAMPS)/reference: FORCE
@@ -170,10 +180,10 @@ $(eval $(call equivalence,place,$(FLOW_BUILD)/5_place.odb))
 
 # scan shift and four-state reset simulations
 SIM_STAGE ?= 5_place
-SIM_BUILD = $(FLOW_BUILD)/sim
+SIM_BUILD = $(FINAL_BUILD)/sim
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
-$(SIM_BUILD)/%.v: $(FLOW_BUILD)/%.odb
+$(SIM_BUILD)/%.v: $(FINAL_BUILD)/%.odb
 	@mkdir -p $(@D)
 	echo 'read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(SIM_BUILD)/$*.tcl
 	$(PNR) -log $(SIM_BUILD)/$*.log $(SIM_BUILD)/$*.tcl > /dev/null
@@ -190,40 +200,42 @@ reset-sim-place: $(SIM_BUILD)/$(SIM_STAGE).v
 	    --netlist-options='$(SIM_NETLIST)' --cells $(CELL_MODELS) --out $(SIM_BUILD)/reset_$(SIM_STAGE)
 
 # standard-cell power of the idle run against the sustained workload, on the final netlist
-idle-power: $(FLOW_BUILD)/8_final.odb
-	python3 scripts/idle_power.py --design $< --netlist $(FLOW_BUILD)/8_final.v --spef $(FLOW_BUILD)/8_final.spef \
+idle-power: $(FINAL).odb
+	python3 scripts/idle_power.py --design $< --netlist $(FINAL).v --spef $(FINAL).spef \
 	    --cells $(CELL_MODELS) --simulator '$(SIM_BENCH)' --netlist-options='$(SIM_NETLIST)' \
-	    --activity-options='$(SIM_ACTIVITY)' --power-tool '$(PNR)' --out $(FLOW_BUILD)/power
+	    --activity-options='$(SIM_ACTIVITY)' --power-tool '$(PNR)' --out $(FINAL_BUILD)/power
 
 # views for chip integration, the timing models one corner a run
-HANDOFF = $(FLOW_BUILD)/handoff
-handoff: $(FLOW_BUILD)/8_final.odb
+HANDOFF = $(FINAL_BUILD)/handoff
+handoff: $(FINAL).odb
 	rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF) $(LOGS)
+	@mkdir -p $(HANDOFF) $(FINAL_LOGS)
 	for corner in slow fast; do \
-	    HANDOFF_CORNER=$$corner $(PNR) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
-	        || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
-	    grep clock_tree_path $(LOGS)/handoff_$$corner.log; \
+	    HANDOFF_CORNER=$$corner HANDOFF_STAGE=$(FINAL_STAGE) FLOW_BUILD=$(FINAL_BUILD) \
+	        $(PNR) -log $(FINAL_LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
+	        || { tail -20 $(FINAL_LOGS)/handoff_$$corner.log; exit 1; }; \
+	    grep clock_tree_path $(FINAL_LOGS)/handoff_$$corner.log; \
 	done
-	cp $(FLOW_BUILD)/8_final.gds $(HANDOFF)/cme.gds
-	cp $(FLOW_BUILD)/8_final.v $(HANDOFF)/cme.v
-	cp $(FLOW_BUILD)/8_final.spef $(HANDOFF)/cme.spef
+	cp $(FINAL).gds $(HANDOFF)/cme.gds
+	cp $(FINAL).v $(HANDOFF)/cme.v
+	cp $(FINAL).spef $(HANDOFF)/cme.spef
 	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/cme_handoff.sdc $(HANDOFF)/
 	$(MAKE) --no-print-directory clock-report
-	cp $(FLOW_BUILD)/cme_clock.txt $(HANDOFF)/
+	cp $(FINAL_BUILD)/cme_clock.txt $(HANDOFF)/
 	ls -l $(HANDOFF)
 
 # the written views against the final layout and against flat timing of a small top
 check-handoff:
-	python3 scripts/check_handoff.py --handoff $(HANDOFF) --def $(FLOW_BUILD)/8_final.def \
-	    --platform $(PLATFORM_DIR) --router '$(PNR)' --out $(FLOW_BUILD)/handoff_check
+	python3 scripts/check_handoff.py --handoff $(HANDOFF) --def $(FINAL).def \
+	    --platform $(PLATFORM_DIR) --router '$(PNR)' --out $(FINAL_BUILD)/handoff_check \
+	    $(if $(HANDOFF_BASELINE),--baseline $(HANDOFF_BASELINE) --changed-layers '$(HANDOFF_CHANGED)')
 
 # checks of a placed stage before routing
 PLACED_STAGE ?= 5_place
 early: $(FLOW_BUILD)/$(PLACED_STAGE).def
 	signoff run signoff/cme.toml --early $< --out build/signoff/early -j $(THREADS)
 
-check-floorplan: $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/$(PLACED_STAGE).def
+check-floorplan: $(FLOW_BUILD)/2_floorplan.def $(FINAL_BUILD)/$(PLACED_STAGE).def
 	python3 scripts/check_floorplan.py $^
 
 # The design rule check of the sign-off runs on a draw of the die's windows. More
@@ -231,38 +243,60 @@ check-floorplan: $(FLOW_BUILD)/2_floorplan.def $(FLOW_BUILD)/$(PLACED_STAGE).def
 # every marker by rule and by the kind of shape it sits on.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 DRC_JOBS ?= 4
-DRC_DRAWS = $(foreach seed,$(DRC_SEEDS),build/signoff/drc-$(seed))
+DRC_CONFIG ?= signoff/cme.toml
+DRC_PREFIX ?= build/signoff/drc
+DRC_WHOLE ?= build/signoff/cme
+DRC_VARS ?= -D flow=$(FLOW_BUILD)
+DRC_DRAWS = $(foreach seed,$(DRC_SEEDS),$(DRC_PREFIX)-$(seed))
 DRC_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(UNIT_MACRO_LEFS)
 drc-draws: $(DRC_DRAWS)
-$(DRC_DRAWS): build/signoff/drc-%: $(FLOW_BUILD)/8_final.def
-	signoff run signoff/cme.toml --only drc --seed $* -j $(DRC_JOBS) -D flow=$(FLOW_BUILD) --out $@ > $@.log
+$(DRC_DRAWS): $(DRC_PREFIX)-%: $(FINAL).def
+	signoff run $(DRC_CONFIG) --only drc --seed $* -j $(DRC_JOBS) $(DRC_VARS) --out $@ > $@.log
 	tail -1 $@.log
 
 drc-markers:
-	python3 scripts/drc_markers.py --def $(FLOW_BUILD)/8_final.def --lef $(DRC_LEFS) \
-	    --out $(FLOW_BUILD)/drc_markers.txt $(wildcard build/signoff/cme/drc) $(addsuffix /drc,$(DRC_DRAWS))
+	python3 scripts/drc_markers.py --def $(FINAL).def --lef $(DRC_LEFS) \
+	    --out $(FINAL_BUILD)/drc_markers.txt $(wildcard $(DRC_WHOLE)/drc) $(addsuffix /drc,$(DRC_DRAWS))
 
 # Every result from the committed files to the GDS, the whole sign-off, the own
 # checks of the targets that sign-off does not measure, and the hand-off views
 # with their check. Every own check runs even when the sign-off or another check
 # fails, and the target fails unless the verdict is SIGNOFF PASS and every own
-# check passed. SIGNOFF_ARGS adds options such as --release.
+# check passed. make signoff judges the grid ECO of release 1.1 with the release
+# bars, make signoff-1.0 the release 1.0 layout. SIGNOFF_ARGS adds options such
+# as --record.
 OWN_CHECKS = clock-report idle-power check-floorplan scan-sim reset-sim reset-sim-place handoff check-handoff
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
-signoff: final
+signoff: $(ECO_BUILD)/9_grid.odb
+signoff: SIGNOFF_CONFIG = signoff/cme_eco.toml
+signoff: SIGNOFF_NAME = cme_eco
+signoff: SIGNOFF_BARS = --release
+signoff: SIGNOFF_BUILD = $(ECO_BUILD)
+signoff: SIGNOFF_STAGE = 9_grid
+signoff: SIGNOFF_BASELINE = $(ECO_BUILD)/start_abstract.lef
+signoff-1.0: $(FLOW_BUILD)/8_final.odb
+signoff-1.0: SIGNOFF_CONFIG = signoff/cme.toml
+signoff-1.0: SIGNOFF_NAME = cme
+signoff-1.0: SIGNOFF_BARS =
+signoff-1.0: SIGNOFF_BUILD = $(FLOW_BUILD)
+signoff-1.0: SIGNOFF_STAGE = 8_final
+signoff-1.0: SIGNOFF_BASELINE =
+signoff signoff-1.0:
 	@mkdir -p build/signoff
-	@status=0; signoff run signoff/cme.toml --out build/signoff/cme -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    | tee build/signoff/cme.log || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) \
+	    | tee build/signoff/$(SIGNOFF_NAME).log || status=$$?; \
 	failed=""; for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check PLACED_STAGE=8_final SIM_STAGE=8_final || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check FINAL_BUILD=$(SIGNOFF_BUILD) FINAL_STAGE=$(SIGNOFF_STAGE) \
+	        PLACED_STAGE=$(SIGNOFF_STAGE) SIM_STAGE=$(SIGNOFF_STAGE) HANDOFF_BASELINE=$(SIGNOFF_BASELINE) \
+	        || failed="$$failed $$check"; \
 	done; \
-	verdict=$$(tail -1 build/signoff/cme.log); \
+	verdict=$$(tail -1 build/signoff/$(SIGNOFF_NAME).log); \
 	echo "sign-off exit $$status: $$verdict"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; else echo "own checks passed: $(OWN_CHECKS)"; fi; \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "make signoff: FAIL, the verdict is not SIGNOFF PASS"; exit 1;; esac; \
-	if [ $$status -ne 0 ] || [ -n "$$failed" ]; then echo "make signoff: FAIL"; exit 1; fi; \
-	echo "make signoff: PASS"
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "make $@: FAIL, the verdict is not SIGNOFF PASS"; exit 1;; esac; \
+	if [ $$status -ne 0 ] || [ -n "$$failed" ]; then echo "make $@: FAIL"; exit 1; fi; \
+	echo "make $@: PASS"
 
 # the checks of every landing; the whole sign-off is make signoff, outside CI
 ci:

@@ -20,7 +20,10 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan_en is held high for the whole of shift
+# scan_en is held high for the whole of shift. The case stays because, timed
+# as an input of the shift budget, it misses hold by 52 ps at the enable of
+# u_scorer.next_range[4], which hangs on the port net ahead of the buffer
+# tree. The fix needs a buffer, and so a layout change that adds cells.
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

@@ -474,6 +474,47 @@ stands for a bump that the chip joins to that strap. The drop figure holds
 only where the chip delivers the supply at these points with no further
 drop, which the integration notes state as a requirement on the chip.
 
+Grid vias
+~~~~~~~~~
+
+The kit's design rule deck asks that a via be exactly as wide as the metal
+above it, across that metal (rules V1.M2.AUX.2 to V7.M8.AUX.2). It tests the
+rule on the via's edges: a via passes when one edge, or two opposite edges,
+lie on edges of the metal above, and fails when three or four do. From V4 up
+it tests only the vertical edges, which lie across a vertical strap (M5, M7)
+but along a horizontal one (M6, M8), so a V5 or V7 cut passes only where the
+M6 or M8 shape ends on it. Release 1.1 redraws the grid's vias to these rules
+with the strap widths unchanged:
+
+===== ======================================== ==============================================
+via   release 1.0                              release 1.1
+===== ======================================== ==============================================
+V2    three 0.018 um cuts under a 0.090 um     the two outer cuts, each on an edge of the pad
+      M3 pad
+V3    two cuts across the 0.024 um M4 pad      unchanged (they meet V3.M4)
+V4    two 0.024 um cuts inside the 0.120 um    the two cuts on the strap's edges, and the M4
+      M5 strap                                 pad 0.142 um long to enclose them by 11 nm
+V5    two 0.024 x 0.288 um bars inside the     one 0.024 x 0.160 um bar under each end of
+      M5 strap, under a continuous M6 strap    an M6 segment, clear of its long sides
+V6    4 x 7 cuts of 0.032 um                   four bars of 0.544 x 0.032 um, the M7 strap's
+                                               width (the kit's 0.544 um cut class)
+V7    21 x 7 cuts of 0.032 um                  unchanged
+===== ======================================== ==============================================
+
+The M6 straps become segments. Each M7 strap feeds the M5 strap of its net on
+either side of it, 5.4 um apart, through a segment that runs from the inner
+edge of one to the inner edge of the other and ends on a V5 bar in each. An
+M6 row that reached the die edge keeps a stub from its edge pin to the outer
+M5 strap. Every M5 strap keeps one V5 bar at each M6 row, 0.28 times the cut
+area of release 1.0. A bar of the full 0.288 um would lie on the segment's
+long sides as well as its end, which the deck fails. The V6 bars have 2.4
+times the cut area of the cut arrays, and V2 keeps two thirds of its cuts.
+
+V7.M8 cannot be met. The kit's V7 cut is 0.032 um square, and M8's least
+width is 0.040 um, so no M8 wire is as narrow as a V7 cut, and an M8 strap
+would have to end on every cut to pass the deck's edge test. Those markers
+stay.
+
 Clock tree
 ----------
 

@@ -1,4 +1,5 @@
-set design_input $::env(FLOW_BUILD)/8_final.odb
+set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "8_final"}]
+set design_input $::env(FLOW_BUILD)/$stage.odb
 set ::env(SDC_FILE) [file normalize [file dirname [info script]]/../constraints/cme_handoff.sdc]
 source [file dirname [info script]]/common.tcl
 

@@ -83,6 +83,39 @@ def read_lef(path):
     return outline, pins
 
 
+def read_obstructions(path):
+    body = re.search(r"^  OBS\n(.*?)^  END\n", path.read_text(), re.S | re.M)
+    layers = {}
+    if body:
+        for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT[^;]*;\n)*)", body.group(1)):
+            layers.setdefault(layer, set()).update(
+                tuple(float(value) for value in rect)
+                for rect in re.findall(r"RECT\s+(-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)", rects))
+    return layers
+
+
+def compare_abstract(checks, lef_path, baseline_path, changed_layers):
+    # The abstract of a metal-only change keeps every pin, and its obstructions
+    # may differ only on the layers that the change redrew.
+    _, pins = read_lef(lef_path)
+    _, baseline = read_lef(baseline_path)
+    differ = sorted(name for name in set(pins) | set(baseline)
+                    if name not in pins or name not in baseline
+                    or pins[name]["layers"] != baseline[name]["layers"]
+                    or sorted(pins[name]["boxes"]) != sorted(baseline[name]["boxes"]))
+    checks.report("abstract pins", not differ, "%d pins against %s" % (len(baseline), baseline_path)
+                  + ("; differ: " + " ".join(differ[:5]) if differ else ", all equal"))
+
+    obstructions = read_obstructions(lef_path)
+    before = read_obstructions(baseline_path)
+    layers = sorted(layer for layer in set(obstructions) | set(before)
+                    if obstructions.get(layer) != before.get(layer))
+    outside = [layer for layer in layers if layer not in changed_layers]
+    checks.report("abstract obstructions", not outside,
+                  "differ on %s" % (" ".join(layers) if layers else "no layer")
+                  + ("; outside the changed layers: " + " ".join(outside) if outside else ""))
+
+
 def read_def_pins(path):
     # Only the head of the final DEF is read, up to the end of its pin list.
     head = []
@@ -446,6 +479,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--router", required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--baseline", type=Path, help="abstract of the layout before a metal-only change")
+    parser.add_argument("--changed-layers", default="", help="layers that the change redrew")
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
     checks = Checks()
@@ -454,11 +489,16 @@ def main():
     missing = [name for name in VIEWS if not (arguments.handoff / name).is_file()]
     if not arguments.def_file.is_file():
         missing.append(str(arguments.def_file))
+    if arguments.baseline and not arguments.baseline.is_file():
+        missing.append(str(arguments.baseline))
     checks.report("views", not missing, "missing: " + " ".join(missing) if missing
                   else "%d files in %s" % (len(VIEWS), arguments.handoff))
 
     steps = [("lef", lambda: check_abstract(checks, arguments.handoff / "cme.lef", arguments.def_file)),
              ("timing", lambda: check_timing(checks, arguments, arguments.out))]
+    if arguments.baseline:
+        steps.insert(1, ("baseline", lambda: compare_abstract(checks, arguments.handoff / "cme.lef", arguments.baseline,
+                                                              arguments.changed_layers.split())))
     for name, step in steps:
         if missing:
             checks.report(name, False, "not run, views missing")

@@ -1,0 +1,39 @@
+# Release 1.1: the supply grid's vias and M6 straps redrawn on the routed
+# release 1.0 database, with the signal nets near the new shapes routed again.
+# No cell is added, removed, resized or moved.
+ECO_BUILD ?= build/eco
+ECO_START = $(FLOW_BUILD)/8_final.odb
+
+# the layers whose shapes the ECO redraws or routes again, against which the
+# abstract of release 1.0 may differ
+HANDOFF_CHANGED = M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+
+.PHONY: grid-eco picture-eco eco-drc-draws eco-drc-markers
+
+grid-eco: $(ECO_BUILD)/9_grid.odb
+
+$(ECO_BUILD)/stamps/9_grid: $(ECO_START) FORCE
+	$(call stamp,$(ECO_START) eco/grid.tcl $(FLOW_SHARED) $(FUNC_SDC) tools/tools.mk flow/merge_gds.py,$(RUNS))
+
+$(ECO_BUILD)/9_grid.odb: $(ECO_BUILD)/stamps/9_grid
+	@mkdir -p $(ECO_BUILD)/logs
+	rm -f $(ECO_BUILD)/9_grid.*
+	ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) $(PNR) -log $(ECO_BUILD)/logs/9_grid.log eco/grid.tcl > /dev/null \
+	    || { tail -20 $(ECO_BUILD)/logs/9_grid.log; exit 1; }
+	grep -E 'replaced|segments|near|router DRC|corner' $(ECO_BUILD)/9_grid.rpt
+
+$(ECO_BUILD)/9_grid.def $(ECO_BUILD)/9_grid.gds $(ECO_BUILD)/9_grid.v $(ECO_BUILD)/9_grid.spef: $(ECO_BUILD)/9_grid.odb ;
+
+picture-eco: $(ECO_BUILD)/9_grid.def
+	PICTURE_STAGE=9_grid PICTURE_WIRES=true FLOW_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
+
+# design rule draws of the ECO layout, on the seeds of the release 1.0 draws
+ECO_DRC = FINAL_BUILD=$(ECO_BUILD) FINAL_STAGE=9_grid DRC_CONFIG=signoff/cme_eco.toml \
+    DRC_PREFIX=build/signoff/eco-drc DRC_WHOLE=build/signoff/cme_eco \
+    DRC_VARS="-D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD)"
+eco-drc-draws:
+	$(MAKE) --no-print-directory drc-draws $(ECO_DRC)
+
+eco-drc-markers:
+	$(MAKE) --no-print-directory drc-markers $(ECO_DRC)
