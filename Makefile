@@ -47,7 +47,7 @@ FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) f
 
 .PHONY: all synth unit-size floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
-.PHONY: scan-sim reset-sim reset-sim-place idle-power handoff check-handoff drc-draws drc-markers signoff-1.0
+.PHONY: scan-sim reset-sim reset-sim-place idle-power handoff check-handoff drc-draws drc-markers signoff-1.0 scan-en-timing
 
 all: place
 
@@ -229,6 +229,17 @@ check-handoff:
 	python3 scripts/check_handoff.py --handoff $(HANDOFF) --def $(FINAL).def \
 	    --platform $(PLATFORM_DIR) --router '$(PNR)' --out $(FINAL_BUILD)/handoff_check \
 	    $(if $(HANDOFF_BASELINE),--baseline $(HANDOFF_BASELINE) --changed-layers '$(HANDOFF_CHANGED)')
+
+# scan_en timed as an input of the shift budget, without the case value of
+# the shift constraints, on the final layout at each corner
+scan-en-timing: $(FINAL).odb
+	@mkdir -p $(FINAL_LOGS)
+	for corner in slow fast; do \
+	    TIMING_CORNER=$$corner TIMING_STAGE=$(FINAL_STAGE) FLOW_BUILD=$(FINAL_BUILD) \
+	        $(PNR) -log $(FINAL_LOGS)/scan_en_timing_$$corner.log scripts/scan_en_timing.tcl > /dev/null \
+	        || { tail -20 $(FINAL_LOGS)/scan_en_timing_$$corner.log; exit 1; }; \
+	    cat $(FINAL_BUILD)/scan_en_timing_$$corner.txt; \
+	done
 
 # checks of a placed stage before routing
 PLACED_STAGE ?= 5_place

@@ -8,7 +8,7 @@ ECO_START = $(FLOW_BUILD)/8_final.odb
 # abstract of release 1.0 may differ
 HANDOFF_CHANGED = M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
-.PHONY: grid-eco picture-eco eco-drc-draws eco-drc-markers
+.PHONY: grid-eco picture-eco picture-grid eco-drc-draws eco-drc-markers
 
 grid-eco: $(ECO_BUILD)/9_grid.odb
 
@@ -27,6 +27,15 @@ $(ECO_BUILD)/9_grid.def $(ECO_BUILD)/9_grid.gds $(ECO_BUILD)/9_grid.v $(ECO_BUIL
 picture-eco: $(ECO_BUILD)/9_grid.def
 	PICTURE_STAGE=9_grid PICTURE_WIRES=true FLOW_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
+
+# the supply shapes on M4 to M7 in one window, before and after the ECO
+GRID_AREA = 42.8 107.9 49.8 114.6
+picture-grid: $(FLOW_BUILD)/8_final.def $(ECO_BUILD)/9_grid.def
+	for layout in $(basename $^); do \
+	    PICTURE_DEF=$$layout.def PICTURE_AREA="$(GRID_AREA)" PICTURE_OUT=$${layout}_grid.png \
+	        QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/grid_picture.tcl \
+	        > $${layout}_grid.log 2>&1 || { tail -5 $${layout}_grid.log; exit 1; }; \
+	done
 
 # design rule draws of the ECO layout, on the seeds of the release 1.0 draws
 ECO_DRC = FINAL_BUILD=$(ECO_BUILD) FINAL_STAGE=9_grid DRC_CONFIG=signoff/cme_eco.toml \

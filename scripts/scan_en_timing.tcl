@@ -1,0 +1,59 @@
+set stage $::env(TIMING_STAGE)
+set corner $::env(TIMING_CORNER)
+set design_input $::env(FLOW_BUILD)/$stage.odb
+set ::env(SDC_FILE) [file normalize [file dirname [info script]]/../constraints/cme_shift.sdc]
+source [file dirname [info script]]/../flow/common.tcl
+
+# one corner a run, as the hand-off views are written
+set corner_files [lmap lib $lib_files {string map [list _SS_nldm [dict get {slow _SS_nldm fast _FF_nldm} $corner]] $lib}]
+foreach lib $corner_files {
+  if {$lib ni $lib_files} {
+    read_liberty $lib
+  }
+}
+define_scene $corner -liberty $corner_files
+set ::clock_tree_built 1
+read_sdc $sdc_file
+read_spef $build/$stage.spef
+
+# The shift constraints hold scan_en at 1. Here it is an input of the shift
+# budget, so its tree is timed to every enable that it reaches.
+unset_case_analysis [get_ports scan_en]
+
+set endpoints [dict create "scan flop enable" {} "clock gate test enable" {} other {}]
+foreach pin [get_pins -hierarchical */SE] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set kind [expr {[string match SDF* $master] ? "scan flop enable" : [string match ICG* $master] ? "clock gate test enable" : "other"}]
+  dict lappend endpoints $kind $pin
+}
+dict set endpoints "scan_out" [get_ports scan_out*]
+
+set report [open $build/scan_en_timing_$corner.txt w]
+dict for {kind pins} $endpoints {
+  if {[llength $pins] == 0} {
+    continue
+  }
+  foreach {delay check} {max setup min hold} {
+    set paths [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $delay \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set worst ""
+    set failing 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_pin [get_full_name [get_property $path endpoint]]
+      }
+      if {$slack < 0} {
+        incr failing
+      }
+    }
+    set line [format "%s %s %s: worst %.1f ps at %s, %d of %d endpoints negative" $corner $kind $check \
+      $worst $worst_pin $failing [llength $paths]]
+    puts $report $line
+    utl::report $line
+  }
+}
+close $report
+report_checks -from [get_ports scan_en] -path_delay min -format full_clock_expanded -digits 1 \
+  > $build/scan_en_hold_$corner.rpt
