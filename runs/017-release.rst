@@ -1,5 +1,5 @@
-017 release run of f493054: SIGNOFF PASS with the release bars, tagged v1.0
-============================================================================
+017 release run of f493054: SIGNOFF PASS with the release bars
+=================================================================
 
 What ran
 --------
@@ -39,7 +39,9 @@ The record check compared 18 figures with ``runs/signoff.csv``, which run 015
 wrote, and each was within its tolerance; as the lists show, no figure was
 left unmeasured and none was missing from the file.
 
-On this result the commit ``f493054`` carries the annotated tag ``v1.0``.
+On this result the commit ``f493054`` is release 1.0. It was tagged ``v1.0``
+in the build clone, but landing does not carry tags, so the release is named
+by its commit.
 
 The same layout as run 015
 --------------------------
