@@ -275,7 +275,8 @@ drc-markers:
 # fails, and the target fails unless the verdict is SIGNOFF PASS and every own
 # check passed. make signoff judges the grid ECO of release 1.1 with the release
 # bars, make signoff-1.0 the release 1.0 layout. SIGNOFF_ARGS adds options such
-# as --record.
+# as --record, which the sign-off refuses beside the release bars, so a run
+# that writes the record also sets SIGNOFF_BARS empty.
 OWN_CHECKS = clock-report idle-power check-floorplan scan-sim reset-sim reset-sim-place handoff check-handoff
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8

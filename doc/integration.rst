@@ -3,16 +3,22 @@ Jeonju-CME integration notes
 
 Jeonju-CME (``cme``) is the compaction merge engine of the key-value SSD
 controller, delivered to the chip as one hard block. It was implemented and
-signed off as one flat ASAP7 level at 1.0 GHz. The layout of release 1.0
-holds 125,856 placed cells (tap and filler cells aside) and 18 SRAM macros in
-a square outline. It was built and signed off from a clean clone in run 015,
-and again in the release run 017 of release 1.0 (tag ``v1.0``). The ports and registers are specified in the
-Jeonju-CME interface, and the inside of the block in the Jeonju-CME design
-plan.
+signed off as one flat ASAP7 level at 1.0 GHz. The layout holds 125,856
+placed cells (tap and filler cells aside) and 18 SRAM macros in a square
+outline. Release 1.0 was built and signed off from a clean clone in run 015,
+and again in its release run 017 (commit ``f493054``). Release 1.1 is a
+metal-only ECO on the final database of release 1.0. It redraws the supply
+grid's vias and M6 straps and routes again the signal wires near the new
+shapes, with the same cells in the same places. It was signed off in run
+021, which wrote its record, and its run with the release bars is still to
+come. The ports and registers are specified in the Jeonju-CME
+interface, and the inside of the block in the Jeonju-CME design plan.
 
-Each figure below names the run that produced it. Figures marked "run 015
-views" are read from the hand-off views that ``make handoff`` wrote from the
-run 015 layout. The release run 017 built the same layout from the same flow
+Each figure below names the run that produced it. The hand-off views of
+release 1.1 come from its ECO database. Figures of release 1.0 that the ECO
+cannot change (the outline, the pins, the cells and the scan chains) keep the
+runs that measured them. Figures marked "run 015 views" are read from the
+hand-off views that ``make handoff`` wrote from the run 015 layout. The release run 017 built the same layout from the same flow
 files: the same final DEF, the same hand-off views byte for byte, and the
 same sign-off, clock, power, scan, reset and hand-off check figures. Each
 figure marked run 015 that a whole ``make signoff`` measures is therefore
@@ -65,8 +71,8 @@ M3    signals                                      no
 M4    signals, memory signal and supply pins       no
 M5    signals, north and south pins, supply        no
       straps at 5.4 um
-M6    signals, west and east pins, supply straps   no
-      at 5.4 um
+M6    signals, west and east pins, supply          no
+      segments in rows at 5.4 um
 M7    signals, supply straps 0.544 um wide at      no
       10.8 um
 M8    supply straps 1.6 um wide at 21.6 um,        signals between the strap pairs
@@ -110,6 +116,31 @@ The abstract also shows the ends of the M1 and M2 rails and of the M5 and M6
 straps at the outline as supply pin shapes. The chip connects the supply on M9
 only, because the drop analysis feeds the block there.
 
+Release 1.1 keeps every strap's width and place and every supply pin shape of
+release 1.0. It redraws the grid's vias so that each cut lies on an edge of
+the metal above, as the kit's via width rules ask, and cuts the M6 straps into
+segments, as the power grid section of the Jeonju-CME design plan derives:
+
+========================== ==================================================
+shape                      release 1.1
+========================== ==================================================
+V2, rail to M3 pad         the two outer cuts of three
+V4, M4 pad to M5 strap     two cuts on the strap's edges, M4 pad 0.142 um long
+V5, M5 strap to M6         one 0.024 x 0.160 um bar under each segment end
+M6                         segments from the inner edge of one M5 strap to
+                           that of the next, across one M7 strap, and stubs
+                           from the edge pins to the outer M5 straps
+V6, M6 to M7 strap         four 0.544 x 0.032 um bars
+V3, V7, V8, M1 to M5, M7   as in release 1.0
+to M9
+========================== ==================================================
+
+The markers of V2.M3, V4.M5, V6.M7 and of V5.M6 on the grid are gone from the
+sign-off's draw. Those of V7.M8 stay (18,924 in the draw), because the kit's
+V7 cut of 0.032 um is narrower than any M8 wire (run 020). The M6 gaps between
+segments are supply-free, but the block's wires were routed before the ECO
+and the chip must still treat M6 as blocked over the outline.
+
 Bump array
 ~~~~~~~~~~
 
@@ -130,12 +161,14 @@ The pitch is 43.2 um across and 54.054 um up for each rail, one point for
 every 2,434 um2 of the die. Each point stands for a bump, or a chip strap
 joined to the block's strap, that delivers the rail there.
 
-==== ======================== ===================================== =====
-rail static drop              average drop                          run
-==== ======================== ===================================== =====
-VDD  2.41 % (16.9 mV)         6.8 mV                                 015
-VSS  2.23 % (15.6 mV)         5.8 mV                                 015
-==== ======================== ===================================== =====
+======= ==== ================= ============= =======
+release rail static drop       average drop  run
+======= ==== ================= ============= =======
+1.1     VDD  2.80 % (19.6 mV)  6.6 mV        020
+1.1     VSS  2.68 % (18.7 mV)  5.8 mV        020
+1.0     VDD  2.41 % (16.9 mV)  6.8 mV        015
+1.0     VSS  2.23 % (15.6 mV)  5.8 mV        015
+======= ==== ================= ============= =======
 
 The analysis ran at the typical corner (0.70 V) with the full-load power of
 102.3 mW, in which each memory counts with its typical view and the 1.5 mW
@@ -209,15 +242,16 @@ memory.
 model          corner           ``max_clock_tree_path``,     ``min_clock_tree_path``,
                                 rise at 0 and 40 ps          rise at 0 and 40 ps
 ============== ================ ============================ ============================
-``cme_slow``   SS, 0.63 V,      293.79 and 302.86 ps         163.96 and 173.12 ps
+``cme_slow``   SS, 0.63 V,      293.50 and 302.58 ps         163.76 and 172.93 ps
                100 C
-``cme_fast``   FF, 0.77 V, 0 C  208.09 and 213.88 ps         113.82 and 119.70 ps
+``cme_fast``   FF, 0.77 V, 0 C  207.89 and 213.69 ps         113.70 and 119.59 ps
 ============== ================ ============================ ============================
 
-The figures in this table are those of the run 015 views. Derated by 1.05
+The figures in this table are those of the release 1.1 views (run 021). The
+views of release 1.0 gave at most 0.3 ps more (run 015). Derated by 1.05
 late and 0.95 early, as the chip derates them, they equal the latest register
 and the earliest memory clock pin of the same top timed flat, to 0.01 ps
-(``make check-handoff``, run 015).
+(``make check-handoff``, runs 015 and 021).
 
 Balancing at the chip
 ~~~~~~~~~~~~~~~~~~~~~
@@ -313,8 +347,8 @@ hold slack of a port group (west, east, north job, AXI4-Lite inputs and
 outputs, ``axi_phase``), or by more than 0.1 ps in the derated clock tree
 paths or the minimum period of ``core_clk``. Both tops are timed by the same
 engine on the same parasitics, so only the model's own tables can part them;
-the largest difference in run 015 was 0.49 ps, on the outputs of the west
-edge at SS, where the model interpolates its clock-to-output tables on the
+the largest difference was 0.49 ps in run 015 and 0.48 ps in run 021, on
+the outputs of the west edge at SS, where the model interpolates its clock-to-output tables on the
 load axis. The check failed, as it must, on a fast model that was written at
 the slow corner, and on an abstract with one pin on another layer (run 015).
 
@@ -408,23 +442,26 @@ Signed-off timing
 
 The worst slack of the sign-off, with extracted wires and 5 % OCV, was:
 
-========== ====== ============ ===========
-mode       corner setup        hold
-========== ====== ============ ===========
-functional SS     +46.0 ps     +33.2 ps
-functional TT     +103.5 ps    +23.1 ps
-functional FF     +118.6 ps    +12.7 ps
-shift      SS     +438.3 ps    +33.2 ps
-shift      FF     +472.1 ps    +12.7 ps
-========== ====== ============ ===========
+========== ====== ============ =========== ============ ===========
+mode       corner setup, 1.1   hold, 1.1   setup, 1.0   hold, 1.0
+========== ====== ============ =========== ============ ===========
+functional SS     +46.6 ps     +33.2 ps    +46.0 ps     +33.2 ps
+functional TT     +103.2 ps    +22.9 ps    +103.5 ps    +23.1 ps
+functional FF     +118.2 ps    +10.8 ps    +118.6 ps    +12.7 ps
+shift      SS     +438.3 ps    +33.2 ps    +438.3 ps    +33.2 ps
+shift      FF     +472.1 ps    +10.8 ps    +472.1 ps    +12.7 ps
+========== ====== ============ =========== ============ ===========
 
-All figures in this table are those of run 015. Hold at FF keeps
-+12.7 ps, because chip-level flat timing of a block read 4 to 6 ps of hold
-worse than the block alone in this flow; the hold repair on the routed layout
-works to a 15 ps margin for that reason. The ten worst hold paths of the sign-off's FF report (the report lists ten)
-end at flip-flops, none at a memory pin, so none of them rests on the
-memories' typical-only views; they run between registers of different units,
-as scan chain hops into the scan input do.
+The figures of release 1.1 are those of run 021, those of release 1.0 of run
+015. The hold repair of release 1.0 worked to a 15 ps margin, because
+chip-level flat timing of a block read 4 to 6 ps of hold worse than the block
+alone in this flow. The grid ECO of release 1.1 could add no buffer, and the
+nets that it routed again left +10.8 ps at FF, at the scan input of
+``u_tree.g_leaf[2].u_node.g_input[0].u_queue.g_entry[1].stored[209]`` from a
+flip-flop of ``g_run[4].u_unpacker``, still above that loss. The ten worst hold
+paths of release 1.0's FF report end at flip-flops, none at a memory pin, so
+none of them rests on the memories' typical-only views. They run between
+registers of different units, as scan chain hops into the scan input do.
 
 Power
 -----
@@ -523,14 +560,45 @@ simulation of the final netlist passed a random pattern through all 16 chains
 at 100 MHz, with both resets released and the functional inputs idle (run
 015).
 
-``scan_en`` is held constant in both modes, at 0 in the functional mode and at
-1 in shift, and no path from ``scan_en`` is timed. The pin drives a buffer tree
-of 1,534 buffers to 29,029 loads (run 015). The test controller of the chip
-must change ``scan_en`` only while ``core_clk`` is stopped, or at least one
-shift period before the next ``core_clk`` edge, so that it has settled at
-all flip-flops and clock gates. Capture with ``scan_en`` low at 1.0 GHz is
-covered by the functional timing. No test patterns or fault coverage come with
-the block.
+``scan_en`` is held at 0 in the functional mode and at 1 in shift by the
+signed-off constraints. It drives a buffer tree of 1,534 buffers to the 28,781
+scan flip-flop enables, the 232 clock gate test enables and the 16 ``scan_out``
+gates (run 015). Timed as an input of the shift budget, 4.0 ns late and 0 ns
+early against ``core_clk``, without the case value, it gave this worst slack:
+
+=============================== ========== ========== ========== ==========
+endpoints                       setup, SS  hold, SS   setup, FF  hold, FF
+=============================== ========== ========== ========== ==========
+scan flip-flop enables          +4430 ps   -41.4 ps   +5161 ps   -16.8 ps
+clock gate test enables         +4384 ps   +322.2 ps  +5141 ps   +192.0 ps
+``scan_out`` gates              +456 ps    +323.8 ps  +1179 ps   +147.0 ps
+=============================== ========== ========== ========== ==========
+
+These figures are those of ``make scan-en-timing`` on the release 1.1 layout,
+with the flow's extraction (run 020). The sign-off's own timing of the
+release 1.0 layout gave -51.9 ps at SS and -41.5 ps at FF for the same miss,
+and passed every other endpoint (run 020). The one miss is
+``u_scorer.next_range[4]``, whose enable hangs on the port net ahead of the
+buffer tree, and it also fails the sign-off's rule that a port drives a
+buffer before any logic. Its fix needs a buffer, so the signed-off shift
+constraints keep the case value, and the miss is open for the next layout
+change.
+
+Until then the test controller of the chip must meet these conditions at the
+``scan_en`` pin, counted from the mean arrival of ``core_clk`` at the block's
+registers (294 ps after the ``core_clk`` pin at SS):
+
+* ``scan_en`` settles at least 1.7 ns before the next rising ``core_clk``
+  edge, shift or capture (the clock gate test enables need 1.58 ns at SS in
+  the sign-off's timing and 1.62 ns with the flow's extraction),
+* ``scan_en`` stays stable for at least 60 ps after each rising edge of
+  ``core_clk``, which covers the hold miss at every corner with 8 ps to
+  spare, or changes only while ``core_clk`` is stopped,
+* ``scan_out`` is read no earlier than 1.6 ns after ``scan_en`` rises (1.55
+  ns at SS with the flow's extraction).
+
+Capture with ``scan_en`` low at 1.0 GHz is covered by the functional timing.
+No test patterns or fault coverage come with the block.
 
 Estimates and open points
 -------------------------
@@ -548,30 +616,42 @@ slack of the memory paths               at least +46.0   typical-only views,    
 ``core_clk`` skew with the memories     67.7 ps          internal clock delay of    015
                                                          50 ps (256x64) and 80 ps
                                                          (64x256)
-``min_clock_tree_path``, slow model     163.96 ps        a memory clock pin         015 views
+``min_clock_tree_path``, slow model     163.76 ps        a memory clock pin         021 views
 memory power at full load               77.4 mW          typical view, 1.5 mW for   015
                                                          each memory
 total power at full load                102.3 mW         memory power               015
-static drop                             2.41 % VDD,      bump array, memory power   015
-                                        2.23 % VSS
+static drop                             2.80 % VDD,      bump array, memory power   020
+                                        2.68 % VSS
 DRC and LVS                             passed           memories as their LEF pins 015
 ======================================= ================ ========================== =========
 
 These points were not checked:
 
 * The design rule deck of the sign-off runs on a draw of 157 of the 784
-  windows of the die. Fourteen draws were run on the release layout (the
+  windows of the die. Fourteen draws were run on the release 1.0 layout (the
   release run's and seeds 1 to 10, run 018; seeds 11 to 13, run 019), which
-  together cover 473 windows (60.3 % of the die); the draws only pick
-  windows that hold standard cells, so the windows over the macros alone
-  were never checked.
-  The markers of the rules that stock blocks also break (106,104 to 111,919
-  a draw) were not judged; most lie on the supply grid's vias and in the
-  standard cells (run 018).
+  together cover 473 windows (60.3 % of the die). Release 1.1 was drawn on
+  the release run's windows (runs 020 and 021) and on seeds 11 and 12 (run
+  021), 316 windows in all (40.3 % of the die), with no judged marker. The draws only pick windows that hold standard cells, so the windows
+  over the macros alone were never checked. The markers of the rules that
+  stock blocks also break were not judged. In release 1.1 they are 64,593 in
+  the release run's draw, against 108,347 in release 1.0, and most lie in the
+  standard cells, on the router's V5 vias and on the grid's V7 cuts (run 020).
 * The kit has no LVS deck. The LVS check traced the metal and vias of the GDS
   to the cell pins and extracted no device (run 015).
-* The equivalence check held ``scan_en`` at 0 (run 015).
-* No path from ``scan_en`` is timed in either mode.
-* The drop was analysed at the typical corner only (run 015).
+* The equivalence checks held ``scan_en`` at 0 (runs 015 and 021).
+* The sign-off's check of the final netlist against the RTL proves 90,510 of
+  its 90,525 compare points. The other 15, the register ``u_reader.a_base``,
+  rest on 64 random runs of 20,000 cycles (runs 015, 017, 019 and 021). The
+  project's own equivalence run of the placed netlist (``make eq-place``,
+  before the clock tree and the hold ECO) proves the netlist equal to the RTL
+  at its 435 outputs and 3,630 memory pins with the registers free, so it
+  covers what ``u_reader.a_base`` drives, but it does not prove that
+  register's next state on its own: ``Verdict: EQUIVALENT (exit 0): the Lean
+  checker accepted the certificate of mode replace, with registers free (not
+  paired one to one)`` (run 020).
+* The signed-off shift constraints hold ``scan_en`` at 1, and its one hold
+  miss without the case value was not mended (Scan, above).
+* The drop was analysed at the typical corner only (runs 015 and 020).
 * The hand-off views are written and checked by ``make signoff`` after the
   sign-off run, and the sign-off itself does not read them.

@@ -33,12 +33,17 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 016  release run, not          6d95d5b  sign-off
      finished
 017  release 1.0, release      f493054  sign-off   +46.0       0    +12.7    0     0            42,483
-     run, SIGNOFF PASS, v1.0
+     run, SIGNOFF PASS
 018  eleven design rule        41478ad  drc                                        0 judged
      draws, 454 of 784 windows
 019  rebuilt, new machine,     fb4b5f5  sign-off   +46.0       0    +12.7    0     0            42,483
      3 more draws, 473 of 784
      windows
+020  grid ECO trials A to C,   e14b4ad  partial    +40.2       0    +12.7          0 judged     42,483
+     scan_en timed in shift             sign-off   (flow)           (flow)
+021  release 1.1, grid ECO,    0d466df  sign-off   +46.6       0    +10.8    0     0            42,483
+     SIGNOFF PASS, record
+     written
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

@@ -17,3 +17,21 @@ cme,setup_slack_ns,0.045965
 cme,synth_cells,89285
 cme,timed_endpoints,123706
 cme,wire_length_um,1.24632e+06
+cme_eco,bench_idle_end_ns,3058
+cme_eco,bench_idle_start_ns,1058
+cme_eco,bench_tree_records_per_kcycle,1001
+cme_eco,bench_workload_end_ns,11693
+cme_eco,bench_workload_start_ns,20
+cme_eco,cell_area_um2,19596.2
+cme_eco,core_area_um2,73031.3
+cme_eco,die_area_um2,73031.3
+cme_eco,excepted_endpoints,8
+cme_eco,exceptions,6
+cme_eco,hold_slack_ns,0.010836
+cme_eco,max_delays_ns,0.5
+cme_eco,period_ns,1
+cme_eco,power_mw,102.292
+cme_eco,setup_slack_ns,0.046582
+cme_eco,synth_cells,89285
+cme_eco,timed_endpoints,123706
+cme_eco,wire_length_um,1.24634e+06
