@@ -647,9 +647,8 @@ These points were not checked:
   before the clock tree and the hold ECO) proves the netlist equal to the RTL
   at its 435 outputs and 3,630 memory pins with the registers free, so it
   covers what ``u_reader.a_base`` drives, but it does not prove that
-  register's next state on its own: ``Verdict: EQUIVALENT (exit 0): the Lean
-  checker accepted the certificate of mode replace, with registers free (not
-  paired one to one)`` (run 020).
+  register's next state on its own (run 020; its verdict line is quoted in
+  the Design tools notes, section Log excerpts).
 * The signed-off shift constraints hold ``scan_en`` at 1, and its one hold
   miss without the case value was not mended (Scan, above).
 * The drop was analysed at the typical corner only (runs 015 and 020).

@@ -168,11 +168,9 @@ Equivalence of the placed netlist
 ``make eq-place`` on the release 1.0 placed netlist (before the clock tree
 and the hold ECO) compared 4,707 points, the 435 outputs, 3,630 memory pins
 and 642 sequential inputs, with the registers free, and proved them equal to
-the RTL with ``scan_en`` at 0::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), ...
-
-It proves what ``u_reader.a_base`` drives, not that register's next state on
+the RTL with ``scan_en`` at 0, with exit 0 and its certificate accepted. Its
+verdict line is quoted in the Design tools notes, section Log excerpts. It
+proves what ``u_reader.a_base`` drives, not that register's next state on
 its own, which the sign-off's rtl check leaves to its random cycles.
 
 Not run
