@@ -48,8 +48,10 @@ The judged rule V5.M5.EN.1 asks for 11 nm of M5 around a V5 on two opposite
 sides. The two markers that the one-cut M5 trial of run 015 gave near the
 north edge could not be read again, because that trial's reports are no
 longer on this machine, so their cause is not established. These trials keep
-the M5 straps 0.120 um wide, so every V5 bar has 48 nm of M5 on both sides
-across the strap and more along it, and none of the draws marked the rule.
+the M5 straps 0.120 um wide and continuous. Each V5 bar lies on one edge of
+its strap, with the strap running far beyond both ends of the bar, which are
+the two opposite sides that the rule accepts, and none of the draws marked the
+rule.
 
 Trial B first failed the sign-off's grid check (``2000 pins and shapes are cut
 off``) although the router's own check had found both nets connected. Its V5
