@@ -131,15 +131,17 @@ Open:
   placed netlist proves what that register drives, with the registers free,
   but not its next state alone (run 020).
 - The register count of the rtl check varies between sign-off runs on the
-  same inputs (28,829 of 28,844 in runs 015 and 019, 28,803 of 28,818 in run
-  017); every run passed, and the cause was not looked into.
+  same inputs (28,829 of 28,844 in runs 015, 019 and 021, 28,803 of 28,818 in
+  run 017); every run passed, and the cause was not looked into.
 - The design rule deck ran on 473 of the die's 784 windows of release 1.0 in
-  fourteen draws, and on 316 windows of release 1.1 in three draws (runs 020 and 021). Only windows with
-  standard cells are drawn, so the windows over the macros alone were never
+  fourteen draws, and on 316 windows of release 1.1 in three draws (runs 020
+  and 021). Only windows with standard cells are drawn, so the windows over the macros alone were never
   checked. Markers in the kit's stock classes are not judged.
-- The record of `signoff/cme_eco.toml` in `runs/signoff.csv` was written by
-  run 021 (`--record`), so its own record check, which compares a run with
-  these figures, has not yet run.
+- The sign-off of release 1.1 with the release bars has not run. The
+  sign-off refuses them in a run that writes the record, so run 021 wrote the
+  record of `signoff/cme_eco.toml` without them, and the record check, which
+  compares a later run with those figures, has not run either. The next step
+  is `make signoff` from a clean clone.
 - The memories have typical-only timing views and no layout; memory paths,
   memory power and the drop are estimates.
 - The drop rests on the assumed bump array, a requirement on the chip stated
