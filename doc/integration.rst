@@ -10,8 +10,10 @@ and again in its release run 017 (commit ``f493054``). Release 1.1 is a
 metal-only ECO on the final database of release 1.0. It redraws the supply
 grid's vias and M6 straps and routes again the signal wires near the new
 shapes, with the same cells in the same places. It was signed off in run
-021, which wrote its record, and its run with the release bars is still to
-come. The ports and registers are specified in the Jeonju-CME
+021, which wrote its record, and released in run 022, ``make signoff`` with
+the release bars from a clean clone of commit ``32da128``, which gave the
+same figures and the same hand-off views (the GDS aside, whose stream carries
+its time of writing). The ports and registers are specified in the Jeonju-CME
 interface, and the inside of the block in the Jeonju-CME design plan.
 
 Each figure below names the run that produced it. The hand-off views of
@@ -247,7 +249,8 @@ model          corner           ``max_clock_tree_path``,     ``min_clock_tree_pa
 ``cme_fast``   FF, 0.77 V, 0 C  207.89 and 213.69 ps         113.70 and 119.59 ps
 ============== ================ ============================ ============================
 
-The figures in this table are those of the release 1.1 views (run 021). The
+The figures in this table are those of the release 1.1 views (runs 021
+and 022). The
 views of release 1.0 gave at most 0.3 ps more (run 015). Derated by 1.05
 late and 0.95 early, as the chip derates them, they equal the latest register
 and the earliest memory clock pin of the same top timed flat, to 0.01 ps
@@ -452,7 +455,7 @@ shift      SS     +438.3 ps    +33.2 ps    +438.3 ps    +33.2 ps
 shift      FF     +472.1 ps    +10.8 ps    +472.1 ps    +12.7 ps
 ========== ====== ============ =========== ============ ===========
 
-The figures of release 1.1 are those of run 021, those of release 1.0 of run
+The figures of release 1.1 are those of runs 021 and 022, those of release 1.0 of run
 015. The hold repair of release 1.0 worked to a 15 ps margin, because
 chip-level flat timing of a block read 4 to 6 ps of hold worse than the block
 alone in this flow. The grid ECO of release 1.1 could add no buffer, and the
@@ -642,7 +645,8 @@ These points were not checked:
 * The equivalence checks held ``scan_en`` at 0 (runs 015 and 021).
 * The sign-off's check of the final netlist against the RTL proves 90,510 of
   its 90,525 compare points. The other 15, the register ``u_reader.a_base``,
-  rest on 64 random runs of 20,000 cycles (runs 015, 017, 019 and 021). The
+  rest on 64 random runs of 20,000 cycles (runs 015, 017, 019, 021 and
+  022). The
   project's own equivalence run of the placed netlist (``make eq-place``,
   before the clock tree and the hold ECO) proves the netlist equal to the RTL
   at its 435 outputs and 3,630 memory pins with the registers free, so it

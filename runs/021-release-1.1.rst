@@ -131,5 +131,6 @@ Not run
 -------
 
 * The sign-off with the release bars, which also compares a run with the
-  recorded figures. It needs a whole run of its own after this one.
+  recorded figures. It needs a whole run of its own after this one; it ran
+  as run 022.
 * Design rule draws of release 1.1 beyond seeds 11 and 12.

@@ -44,6 +44,9 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 021  release 1.1, grid ECO,    0d466df  sign-off   +46.6       0    +10.8    0     0            42,483
      SIGNOFF PASS, record
      written
+022  release 1.1, release      32da128  sign-off   +46.6       0    +10.8    0     0            42,483
+     bars, clean clone,
+     SIGNOFF PASS
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

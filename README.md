@@ -9,11 +9,11 @@ second job type scores candidate files by their overlap with the next level.
 It is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros, delivered to the
 chip as a hard block.
 
-![routed layout of release 1.0, run 015](runs/015-final.png)
+![routed layout of release 1.1, run 022](runs/022-final.png)
 
 ## Release 1.1
 
-Release 1.1 is commit `0d466df`. It is a metal-only ECO on the final database
+Release 1.1 is commit `32da128`. It is a metal-only ECO on the final database
 of release 1.0: `eco/grid.tcl` (`make grid-eco`) redraws the supply grid's
 vias so that every cut meets the kit's via width rules, cuts the M6 supply
 straps into segments that end on their V5 cuts, and routes again the 1,549
@@ -24,21 +24,25 @@ records the three trials that led to them. Beside the ECO, its sign-off
 configuration and its make targets, the only change from 1.0 is a written
 reason in the shift constraints for holding `scan_en` at 1.
 
-Its sign-off run, `make signoff SIGNOFF_BARS= SIGNOFF_ARGS=--record`, ran in a
-clone of `e14b4ad` with an empty build folder that first rebuilt release 1.0
-(the same final DEF, `7d552b47...`) and was then brought to `0d466df`, whose
-changes touch no input of the 1.0 stages. It applied the ECO and ran the whole
-sign-off of `signoff/cme_eco.toml`, the own checks on the ECO database, and
-the hand-off views from it with their check (run 021). It gave `SIGNOFF PASS
-cme_eco: 29 passed` with the frozen check and every goal passing, and every own
-check and the hand-off check passed (`make signoff: PASS`).
+Its release run, `make signoff` (which passes the release bars) from a clean
+clone of `32da128` with an empty build folder, rebuilt release 1.0 from the
+committed files (the same final DEF, `7d552b47...`), applied the ECO, ran the
+whole sign-off of `signoff/cme_eco.toml` with the release bars, the own checks
+on the ECO database, and the hand-off views from it with their check, in 121
+minutes (run 022). It gave `SIGNOFF PASS cme_eco: 30 passed` with
+`release: true`, nothing open, the frozen check and every goal passing, and
+the record check finding every figure equal to its record; every own check
+and the hand-off check passed (`make signoff: PASS`).
 
-The release bars are still to be applied. The sign-off refuses `--release`
-in a run that writes the record (`SIGNOFF ERROR: CI and releases compare
-figures with the record; write it in a run of your own`), so run 021 wrote the
-figures of `signoff/cme_eco.toml` into `runs/signoff.csv` without the release
-bars, and the run with them, which also compares a run against those figures,
-is the next step. Until it passes, release 1.1 is signed off but not released.
+The record that run 022 compared with was written by run 021
+(`make signoff SIGNOFF_BARS= SIGNOFF_ARGS=--record` at commit `0d466df`),
+since the sign-off refuses `--record` beside the release bars (`SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run of
+your own`). Run 021 gave `SIGNOFF PASS cme_eco: 29 passed` on the same ECO
+DEF, byte for byte, with the same figures. The commits from `0d466df` to
+`32da128` change run records, documents, the tools notes and one `Makefile`
+comment, and add that record; no input of a layout stage, the ECO or the
+sign-off configuration changed.
 
 `signoff/cme_eco.toml` includes the same locked limits as `signoff/cme.toml`.
 Its `[frozen]` table holds the ECO database to the final DEF of release 1.0:
@@ -72,20 +76,20 @@ change needs a reason from a report, a review or a failing test.
 
 | target | limit | release 1.1 | release 1.0 |
 |---|---|---|---|
-| setup and hold, both modes, slow, typical and fast corners, 5% OCV | no negative slack | setup +46.6 ps (SS), hold +10.8 ps (FF) (021) | setup +46.0 ps (SS), hold +12.7 ps (FF) (015, 017) |
-| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 (021) | 1001 (015, 017) |
+| setup and hold, both modes, slow, typical and fast corners, 5% OCV | no negative slack | setup +46.6 ps (SS), hold +10.8 ps (FF) (021, 022) | setup +46.0 ps (SS), hold +12.7 ps (FF) (015, 017) |
+| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 (021, 022) | 1001 (015, 017) |
 | die area (goal of the frozen outline) | at most 73,032 um2 | 73,031 um2 (270.216 x 270.270 um), frozen | 73,031 um2 (015, 017) |
 | utilization at the floorplan, aspect | 54%, at most 1.3 | as 1.0, cells frozen | 54.00%, 1.000 (015, 017) |
 | flops behind clock gates | at least 90% | as 1.0, cells frozen | 99.8% of 28,785 (015, 017) |
 | SLVT cells | at most 32% | as 1.0, cells frozen | 3.4% of 125,856 (015, 017) |
-| `core_clk` skew with macro clock delay | 80 ps | 68.1 ps (021) | 67.7 ps (015, 017) |
-| insertion delay, `core_clk` | 350 ps | 345.4 ps from the source, 320.7 ps from the pin (021) | 346.2 ps from the source, 321.1 ps from the pin (015, 017) |
-| insertion delay, `reg_clk` | 420 ps | 315.9 ps from the source, 291.2 ps from the pin (021) | 316.6 ps from the source, 291.5 ps from the pin (015, 017) |
+| `core_clk` skew with macro clock delay | 80 ps | 68.1 ps (021, 022) | 67.7 ps (015, 017) |
+| insertion delay, `core_clk` | 350 ps | 345.4 ps from the source, 320.7 ps from the pin (021, 022) | 346.2 ps from the source, 321.1 ps from the pin (015, 017) |
+| insertion delay, `reg_clk` | 420 ps | 315.9 ps from the source, 291.2 ps from the pin (021, 022) | 316.6 ps from the source, 291.5 ps from the pin (015, 017) |
 | hold buffers | under 10% of cell area | as 1.0, cells frozen | 9.2% (1,811.6 of 19,596.2 um2) (015, 017) |
-| idle standard-cell power | at most 15% of full load | 10.6% (2.710 of 25.507 mW) (021) | 10.6% (2.713 of 25.502 mW) (015, 017) |
-| static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.80% VDD, 2.68% VSS (020, 021) | 2.41% VDD, 2.23% VSS (015, 017) |
+| idle standard-cell power | at most 15% of full load | 10.6% (2.710 of 25.507 mW) (021, 022) | 10.6% (2.713 of 25.502 mW) (015, 017) |
+| static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.80% VDD, 2.68% VSS (020, 021, 022) | 2.41% VDD, 2.23% VSS (015, 017) |
 | planned size | about 89,300 cells, 28,800 flops (corrected; first estimate about 48,000) | as 1.0, cells frozen | 89,285 cells, 28,785 flops in synthesis (015, 017) |
-| design rules | no marker outside the kit's stock classes | 0 judged in three draws, 316 of 784 windows; 64,593 stock markers in the release run's draw (020, 021) | 0 judged in each of fourteen draws, 473 of 784 windows; 108,347 stock markers in the release run's draw (017, 018, 019) |
+| design rules | no marker outside the kit's stock classes | 0 judged in three draws, 316 of 784 windows; 64,593 stock markers in the release run's draw (020, 021, 022) | 0 judged in each of fourteen draws, 473 of 784 windows; 108,347 stock markers in the release run's draw (017, 018, 019) |
 
 Figures name their runs. The skew, insertion, gated share, hold buffer, SLVT,
 utilization and idle power figures come from the project's own scripts and the
@@ -101,7 +105,8 @@ ECO cannot change and the frozen check holds.
 Closed in release 1.1: the markers of V2.M3, V4.M5, V6.M7 and of V5.M6 on the
 supply grid's vias, 44,110 in the release run's draw of release 1.0 and none
 in release 1.1; the grid ECO as a scripted stage with its own sign-off
-configuration; `scan_en` timed in shift as an input of the shift budget, with
+configuration; the release run of release 1.1 with the release bars and the
+record check, from a clean clone (run 022); `scan_en` timed in shift as an input of the shift budget, with
 its one miss recorded (below); the 15 compare points of the rtl check that
 rest on random cycles, now stated in the integration notes.
 
@@ -127,21 +132,16 @@ Open:
   (0.040 um), so no M7 to M8 via can meet the rule.
 - The sign-off's rtl check rests 15 of its 90,525 compare points
   (`u_reader.a_base`) on 64 random runs of 20,000 cycles rather than a proof
-  (runs 015, 017, 019 and 021). The project's own equivalence run of the
+  (runs 015, 017, 019, 021 and 022). The project's own equivalence run of the
   placed netlist proves what that register drives, with the registers free,
   but not its next state alone (run 020).
 - The register count of the rtl check varies between sign-off runs on the
-  same inputs (28,829 of 28,844 in runs 015, 019 and 021, 28,803 of 28,818 in
+  same inputs (28,829 of 28,844 in runs 015, 019, 021 and 022, 28,803 of 28,818 in
   run 017); every run passed, and the cause was not looked into.
 - The design rule deck ran on 473 of the die's 784 windows of release 1.0 in
   fourteen draws, and on 316 windows of release 1.1 in three draws (runs 020
   and 021). Only windows with standard cells are drawn, so the windows over the macros alone were never
   checked. Markers in the kit's stock classes are not judged.
-- The sign-off of release 1.1 with the release bars has not run. The
-  sign-off refuses them in a run that writes the record, so run 021 wrote the
-  record of `signoff/cme_eco.toml` without them, and the record check, which
-  compares a later run with those figures, has not run either. The next step
-  is `make signoff` from a clean clone.
 - The memories have typical-only timing views and no layout; memory paths,
   memory power and the drop are estimates.
 - The drop rests on the assumed bump array, a requirement on the chip stated
@@ -196,8 +196,8 @@ passed. `SIGNOFF_ARGS` passes options such as `--record`, which the sign-off
 takes only in a run without the release bars (`SIGNOFF_BARS=`), and
 `SIGNOFF_JOBS` (8) sets the sign-off's jobs. `make signoff-1.0` does the same for the release
 1.0 layout with `signoff/cme.toml`, without the release bars unless
-`SIGNOFF_ARGS` gives them. Both run outside CI. Run 021 took 121 minutes with
-the layout of release 1.0 already built, two design rule draws beside it.
+`SIGNOFF_ARGS` gives them. Both run outside CI. Run 022 took 121 minutes from
+an empty build folder, with nothing beside it.
 
 Other targets: `make place` (the flow through placement), `make final` (the
 flow to the GDS, with the hold ECO on the routed database as stage `7_eco`),
