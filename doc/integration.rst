@@ -634,8 +634,9 @@ These points were not checked:
   windows of the die. Fourteen draws were run on the release 1.0 layout (the
   release run's and seeds 1 to 10, run 018; seeds 11 to 13, run 019), which
   together cover 473 windows (60.3 % of the die). Release 1.1 was drawn on
-  the release run's windows (runs 020 and 021) and on seeds 11 and 12 (run
-  021), 316 windows in all (40.3 % of the die), with no judged marker. The draws only pick windows that hold standard cells, so the windows
+  the release run's windows (runs 020, 021 and 022), on seeds 11 and 12
+  (run 021) and on seeds 1 to 7 (run 022), 449 windows in all (57.3 % of the
+  die), with no judged marker. The draws only pick windows that hold standard cells, so the windows
   over the macros alone were never checked. The markers of the rules that
   stock blocks also break were not judged. In release 1.1 they are 64,593 in
   the release run's draw, against 108,347 in release 1.0, and most lie in the

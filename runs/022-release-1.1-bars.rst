@@ -103,6 +103,51 @@ core_clk skew (own clock report)   68.1 ps
 hand-off models against flat       at most 0.48 ps apart
 ================================== ===================
 
+Design rule draws after the run
+-------------------------------
+
+In the same clone after the run, ``make eco-drc-draws DRC_SEEDS="1 2" DRC_JOBS=3``
+(09:52 to 11:01 UTC), then seeds 3 to 5 (10:15 to 11:30) and seeds 6 and 7
+(11:06 to 12:16), ran the sign-off's drc check alone on the ECO layout with
+the seeds of the release 1.0 draws of run 018. Each draw passed with no judged
+marker. The stock markers of each draw, against the same seed on release 1.0
+(run 018)::
+
+    draw            1.0       1.1
+    release run   108,347    64,593
+    seed 1        107,978    63,780
+    seed 2        108,672    64,634
+    seed 3        109,386    64,878
+    seed 4        106,104    62,070
+    seed 5        110,573    66,938
+    seed 6        109,675    64,773
+    seed 7        111,771    66,681
+
+``make eco-drc-markers DRC_SEEDS="1 2 3 4 5 6 7 11 12"`` over these draws
+and the draws of seeds 11 and 12 (run 021, copied into the clone's build
+folder) counts each marker once over 449 of the 784 windows (57.3 %)::
+
+    rule                markers     cell     rail     grid   signal    macro
+    V7.M8.AUX.2           55608        0        0    55608        0        0
+    V5.M6.AUX.2           48739        0        0        0    37910    10829
+    M1.S.2                28185    28185        0        0        0        0
+    LIG.S.4-5             28175    28175        0        0        0        0
+    M4.S.5                 7994        0        0        0     7522      472
+    M5.S.5                 2814        0        0        0     1884      930
+    GATE.S.1                253      253        0        0        0        0
+    V0.S.1                  220      220        0        0        0        0
+    M4.S.3                  148        0        0        0      148        0
+    M4.S.4                   54        0        0        0       54        0
+    V1.S.4                    4        4        0        0        0        0
+    GATE.ACTIVE.S.4           3        3        0        0        0        0
+
+No marker of V2.M3, V4.M5 or V6.M7 remains, and none of V5.M6 on the grid;
+the grid's only markers are those of V7.M8, which the plan's power grid
+section explains. The union of the release 1.0 draws over its eleven draws of
+run 018 was 454 windows; seeds 8 to 10 were not drawn on release 1.1 for lack
+of time, so the two unions are not the same windows and their rule counts are
+not compared here.
+
 Picture
 -------
 
@@ -113,8 +158,8 @@ colours with ImageMagick's ``convert -colors 64`` for the repository.
 Not run
 -------
 
-* Design rule draws of release 1.1 beyond the release run's draw; the draws
-  of seeds 11 and 12 are those of run 021.
-* A CI dry run of ``32da128`` in a clean clone; the last dry run was at
-  ``ddd1d35`` (run 021), and the later commits change documents and records
-  only.
+* Design rule draws of release 1.1 with seeds 8, 9, 10, 13 and 14.
+
+A CI dry run (``.ci/run`` in a clean clone with an empty HOME) at commit
+``4239132``, which adds this record, ran from 09:51 to 10:10 UTC beside the
+first two draws and passed (exit 0).

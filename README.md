@@ -89,7 +89,7 @@ change needs a reason from a report, a review or a failing test.
 | idle standard-cell power | at most 15% of full load | 10.6% (2.710 of 25.507 mW) (021, 022) | 10.6% (2.713 of 25.502 mW) (015, 017) |
 | static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.80% VDD, 2.68% VSS (020, 021, 022) | 2.41% VDD, 2.23% VSS (015, 017) |
 | planned size | about 89,300 cells, 28,800 flops (corrected; first estimate about 48,000) | as 1.0, cells frozen | 89,285 cells, 28,785 flops in synthesis (015, 017) |
-| design rules | no marker outside the kit's stock classes | 0 judged in three draws, 316 of 784 windows; 64,593 stock markers in the release run's draw (020, 021, 022) | 0 judged in each of fourteen draws, 473 of 784 windows; 108,347 stock markers in the release run's draw (017, 018, 019) |
+| design rules | no marker outside the kit's stock classes | 0 judged in each of ten draws, 449 of 784 windows; 64,593 stock markers in the release run's draw (020, 021, 022) | 0 judged in each of fourteen draws, 473 of 784 windows; 108,347 stock markers in the release run's draw (017, 018, 019) |
 
 Figures name their runs. The skew, insertion, gated share, hold buffer, SLVT,
 utilization and idle power figures come from the project's own scripts and the
@@ -139,8 +139,8 @@ Open:
   same inputs (28,829 of 28,844 in runs 015, 019, 021 and 022, 28,803 of 28,818 in
   run 017); every run passed, and the cause was not looked into.
 - The design rule deck ran on 473 of the die's 784 windows of release 1.0 in
-  fourteen draws, and on 316 windows of release 1.1 in three draws (runs 020
-  and 021). Only windows with standard cells are drawn, so the windows over the macros alone were never
+  fourteen draws, and on 449 windows of release 1.1 in ten draws (runs 020,
+  021 and 022). Only windows with standard cells are drawn, so the windows over the macros alone were never
   checked. Markers in the kit's stock classes are not judged.
 - The memories have typical-only timing views and no layout; memory paths,
   memory power and the drop are estimates.
