@@ -20,11 +20,10 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan_en is held high for the whole of shift. The case stays because, timed
-# as an input of the shift budget, it misses hold by 52 ps at the enable of
-# u_scorer.next_range[4], which hangs on the port net ahead of the buffer
-# tree. The fix needs a buffer, and so a layout change that adds cells.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is an input of the shift budget below, timed through its buffer
+# tree to every scan flip-flop enable and clock-gate test enable. The
+# layouts of releases 1.0 and 1.1 were signed off with it held at 1, and
+# their configurations add that case value from a file of its own.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -17,7 +17,7 @@ sdc = ["constraints/cme_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cme_shift.sdc"]
+sdc = ["constraints/cme_shift.sdc", "constraints/cme_shift_case.sdc"]
 
 # the kit ships no model for the 64x256 macro, and its 256x64 model ORs writes
 [[macro]]
