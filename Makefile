@@ -47,7 +47,7 @@ FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) f
 
 .PHONY: all synth unit-size floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
-.PHONY: scan-sim reset-sim reset-sim-place idle-power handoff check-handoff drc-draws drc-markers signoff-1.0 scan-en-timing
+.PHONY: scan-sim reset-sim reset-sim-place idle-power handoff check-handoff drc-draws drc-markers signoff-1.0 signoff-1.1 scan-en-timing
 
 all: place
 
@@ -219,7 +219,7 @@ handoff: $(FINAL).odb
 	cp $(FINAL).gds $(HANDOFF)/cme.gds
 	cp $(FINAL).v $(HANDOFF)/cme.v
 	cp $(FINAL).spef $(HANDOFF)/cme.spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/cme_handoff.sdc $(HANDOFF)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/cme_handoff.sdc $(HANDOFF_EXTRA_SDC) $(HANDOFF)/
 	$(MAKE) --no-print-directory clock-report
 	cp $(FINAL_BUILD)/cme_clock.txt $(HANDOFF)/
 	ls -l $(HANDOFF)
@@ -230,11 +230,11 @@ check-handoff:
 	    --platform $(PLATFORM_DIR) --router '$(PNR)' --out $(FINAL_BUILD)/handoff_check \
 	    $(if $(HANDOFF_BASELINE),--baseline $(HANDOFF_BASELINE) --changed-layers '$(HANDOFF_CHANGED)')
 
-# scan_en timed as an input of the shift budget, without the case value of
-# the shift constraints, on the final layout at each corner
+# scan_en timed as an input of the shift budget, on the final layout at each
+# corner; it fails on a negative slack
 scan-en-timing: $(FINAL).odb
 	@mkdir -p $(FINAL_LOGS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	    TIMING_CORNER=$$corner TIMING_STAGE=$(FINAL_STAGE) FLOW_BUILD=$(FINAL_BUILD) \
 	        $(PNR) -log $(FINAL_LOGS)/scan_en_timing_$$corner.log scripts/scan_en_timing.tcl > /dev/null \
 	        || { tail -20 $(FINAL_LOGS)/scan_en_timing_$$corner.log; exit 1; }; \
@@ -273,20 +273,33 @@ drc-markers:
 # checks of the targets that sign-off does not measure, and the hand-off views
 # with their check. Every own check runs even when the sign-off or another check
 # fails, and the target fails unless the verdict is SIGNOFF PASS and every own
-# check passed. make signoff judges the grid ECO of release 1.1 with the release
-# bars, make signoff-1.0 the release 1.0 layout. SIGNOFF_ARGS adds options such
-# as --record, which the sign-off refuses beside the release bars, so a run
-# that writes the record also sets SIGNOFF_BARS empty.
+# check passed. make signoff judges the scan_en ECO of release 1.2 with the
+# release bars; make signoff-1.1 and make signoff-1.0 judge the earlier
+# releases, whose shift constraints add the case value on scan_en and whose
+# hand-off views carry that file too. SIGNOFF_ARGS adds options such as
+# --record, which the sign-off refuses beside the release bars, so a run that
+# writes the record also sets SIGNOFF_BARS empty.
 OWN_CHECKS = clock-report idle-power check-floorplan scan-sim reset-sim reset-sim-place handoff check-handoff
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
-signoff: $(ECO_BUILD)/9_grid.odb
-signoff: SIGNOFF_CONFIG = signoff/cme_eco.toml
-signoff: SIGNOFF_NAME = cme_eco
+signoff: $(SCAN_BUILD)/10_scan_en.odb
+signoff: SIGNOFF_CONFIG = signoff/cme_scan.toml
+signoff: SIGNOFF_NAME = cme_scan
 signoff: SIGNOFF_BARS = --release
-signoff: SIGNOFF_BUILD = $(ECO_BUILD)
-signoff: SIGNOFF_STAGE = 9_grid
-signoff: SIGNOFF_BASELINE = $(ECO_BUILD)/start_abstract.lef
+signoff: SIGNOFF_BUILD = $(SCAN_BUILD)
+signoff: SIGNOFF_STAGE = 10_scan_en
+signoff: SIGNOFF_BASELINE = $(SCAN_BUILD)/start_abstract.lef
+signoff: SIGNOFF_CHANGED = $(SCAN_HANDOFF_CHANGED)
+signoff: SIGNOFF_EXTRA_SDC =
+signoff-1.1: $(ECO_BUILD)/9_grid.odb
+signoff-1.1: SIGNOFF_CONFIG = signoff/cme_eco.toml
+signoff-1.1: SIGNOFF_NAME = cme_eco
+signoff-1.1: SIGNOFF_BARS = --release
+signoff-1.1: SIGNOFF_BUILD = $(ECO_BUILD)
+signoff-1.1: SIGNOFF_STAGE = 9_grid
+signoff-1.1: SIGNOFF_BASELINE = $(ECO_BUILD)/start_abstract.lef
+signoff-1.1: SIGNOFF_CHANGED = $(GRID_HANDOFF_CHANGED)
+signoff-1.1: SIGNOFF_EXTRA_SDC = constraints/cme_shift_case.sdc
 signoff-1.0: $(FLOW_BUILD)/8_final.odb
 signoff-1.0: SIGNOFF_CONFIG = signoff/cme.toml
 signoff-1.0: SIGNOFF_NAME = cme
@@ -294,13 +307,16 @@ signoff-1.0: SIGNOFF_BARS =
 signoff-1.0: SIGNOFF_BUILD = $(FLOW_BUILD)
 signoff-1.0: SIGNOFF_STAGE = 8_final
 signoff-1.0: SIGNOFF_BASELINE =
-signoff signoff-1.0:
+signoff-1.0: SIGNOFF_CHANGED =
+signoff-1.0: SIGNOFF_EXTRA_SDC = constraints/cme_shift_case.sdc
+signoff signoff-1.1 signoff-1.0:
 	@mkdir -p build/signoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) \
 	    | tee build/signoff/$(SIGNOFF_NAME).log || status=$$?; \
 	failed=""; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check FINAL_BUILD=$(SIGNOFF_BUILD) FINAL_STAGE=$(SIGNOFF_STAGE) \
 	        PLACED_STAGE=$(SIGNOFF_STAGE) SIM_STAGE=$(SIGNOFF_STAGE) HANDOFF_BASELINE=$(SIGNOFF_BASELINE) \
+	        HANDOFF_CHANGED='$(SIGNOFF_CHANGED)' HANDOFF_EXTRA_SDC='$(SIGNOFF_EXTRA_SDC)' \
 	        || failed="$$failed $$check"; \
 	done; \
 	verdict=$$(tail -1 build/signoff/$(SIGNOFF_NAME).log); \

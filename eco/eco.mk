@@ -6,7 +6,7 @@ ECO_START = $(FLOW_BUILD)/8_final.odb
 
 # the layers whose shapes the ECO redraws or routes again, against which the
 # abstract of release 1.0 may differ
-HANDOFF_CHANGED = M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+GRID_HANDOFF_CHANGED = M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
 .PHONY: grid-eco picture-eco picture-grid eco-drc-draws eco-drc-markers
 
@@ -46,3 +46,50 @@ eco-drc-draws:
 
 eco-drc-markers:
 	$(MAKE) --no-print-directory drc-markers $(ECO_DRC)
+
+# Release 1.2: the loads of the scan_en port net beside the buffer tree's
+# first cell move onto nets of the tree, on the release 1.1 database. The
+# choice reads a query of the start, one corner a run.
+SCAN_BUILD ?= build/eco_scan
+SCAN_START = $(ECO_BUILD)/9_grid.odb
+SCAN_QUERY_RADIUS = 40
+SCAN_CORNERS = slow typical fast
+
+# the layers that the ECO routes again, against which the abstract of
+# release 1.1 may differ
+SCAN_HANDOFF_CHANGED = M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+
+.PHONY: scan-en-eco picture-scan-en scan-drc-draws scan-drc-markers
+
+scan-en-eco: $(SCAN_BUILD)/10_scan_en.odb
+
+$(SCAN_BUILD)/stamps/10_scan_en: $(SCAN_START) FORCE
+	$(call stamp,$(SCAN_START) $(ECO_BUILD)/9_grid.spef eco/scan_en.tcl eco/scan_en_query.tcl $(FLOW_SHARED) $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk flow/merge_gds.py,$(RUNS) $(SCAN_QUERY_RADIUS))
+
+$(SCAN_BUILD)/10_scan_en.odb: $(SCAN_BUILD)/stamps/10_scan_en
+	@mkdir -p $(SCAN_BUILD)/logs
+	rm -f $(SCAN_BUILD)/10_scan_en.* $(SCAN_BUILD)/query_*.txt
+	for corner in $(SCAN_CORNERS); do \
+	    QUERY_CORNER=$$corner QUERY_DB=$(SCAN_START) QUERY_SPEF=$(ECO_BUILD)/9_grid.spef QUERY_RADIUS=$(SCAN_QUERY_RADIUS) \
+	        QUERY_OUT=$(SCAN_BUILD)/query_$$corner.txt $(PNR) -log $(SCAN_BUILD)/logs/query_$$corner.log eco/scan_en_query.tcl \
+	        > /dev/null || { tail -20 $(SCAN_BUILD)/logs/query_$$corner.log; exit 1; }; \
+	done
+	ECO_START=$(SCAN_START) ECO_BUILD=$(SCAN_BUILD) FLOW_BUILD=$(SCAN_BUILD) $(PNR) -log $(SCAN_BUILD)/logs/10_scan_en.log eco/scan_en.tcl > /dev/null \
+	    || { tail -20 $(SCAN_BUILD)/logs/10_scan_en.log; exit 1; }
+	grep -E '^load|moved|refused|port net loads|routed again|router DRC' $(SCAN_BUILD)/10_scan_en.rpt
+
+$(SCAN_BUILD)/10_scan_en.def $(SCAN_BUILD)/10_scan_en.gds $(SCAN_BUILD)/10_scan_en.v $(SCAN_BUILD)/10_scan_en.spef: $(SCAN_BUILD)/10_scan_en.odb ;
+
+picture-scan-en: $(SCAN_BUILD)/10_scan_en.def
+	PICTURE_STAGE=10_scan_en PICTURE_WIRES=true FLOW_BUILD=$(SCAN_BUILD) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(SCAN_BUILD)/logs/picture.log 2>&1
+
+# design rule draws of the 1.2 layout, on the seeds of the release 1.0 draws
+SCAN_DRC = FINAL_BUILD=$(SCAN_BUILD) FINAL_STAGE=10_scan_en DRC_CONFIG=signoff/cme_scan.toml \
+    DRC_PREFIX=build/signoff/scan-drc DRC_WHOLE=build/signoff/cme_scan \
+    DRC_VARS="-D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -D scan=$(SCAN_BUILD)"
+scan-drc-draws:
+	$(MAKE) --no-print-directory drc-draws $(SCAN_DRC)
+
+scan-drc-markers:
+	$(MAKE) --no-print-directory drc-markers $(SCAN_DRC)

@@ -5,7 +5,7 @@ set ::env(SDC_FILE) [file normalize [file dirname [info script]]/../constraints/
 source [file dirname [info script]]/../flow/common.tcl
 
 # one corner a run, as the hand-off views are written
-set corner_files [lmap lib $lib_files {string map [list _SS_nldm [dict get {slow _SS_nldm fast _FF_nldm} $corner]] $lib}]
+set corner_files [lmap lib $lib_files {string map [list _SS_nldm [dict get {slow _SS_nldm typical _TT_nldm fast _FF_nldm} $corner]] $lib}]
 foreach lib $corner_files {
   if {$lib ni $lib_files} {
     read_liberty $lib
@@ -16,9 +16,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $build/$stage.spef
 
-# The shift constraints hold scan_en at 1. Here it is an input of the shift
-# budget, so its tree is timed to every enable that it reaches.
-unset_case_analysis [get_ports scan_en]
+# scan_en is an input of the shift budget, so its tree is timed to every
+# enable that it reaches. The shift constraints of release 1.2 hold no case
+# value on it; a held net would leave no path, and that stops the script.
 
 set endpoints [dict create "scan flop enable" {} "clock gate test enable" {} other {}]
 foreach pin [get_pins -hierarchical */SE] {
@@ -28,6 +28,7 @@ foreach pin [get_pins -hierarchical */SE] {
 }
 dict set endpoints "scan_out" [get_ports scan_out*]
 
+set negative 0
 set report [open $build/scan_en_timing_$corner.txt w]
 dict for {kind pins} $endpoints {
   if {[llength $pins] == 0} {
@@ -36,6 +37,9 @@ dict for {kind pins} $endpoints {
   foreach {delay check} {max setup min hold} {
     set paths [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $delay \
       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {[llength $paths] == 0} {
+      error "no $check path from scan_en to any $kind: is it held at a case value?"
+    }
     set worst ""
     set failing 0
     foreach path $paths {
@@ -46,6 +50,7 @@ dict for {kind pins} $endpoints {
       }
       if {$slack < 0} {
         incr failing
+        incr negative
       }
     }
     set line [format "%s %s %s: worst %.1f ps at %s, %d of %d endpoints negative" $corner $kind $check \
@@ -57,3 +62,6 @@ dict for {kind pins} $endpoints {
 close $report
 report_checks -from [get_ports scan_en] -path_delay min -format full_clock_expanded -digits 1 \
   > $build/scan_en_hold_$corner.rpt
+if {$negative > 0} {
+  error "$negative scan_en paths with a negative slack at the $corner corner"
+}
