@@ -232,10 +232,11 @@ check-handoff:
 
 # scan_en timed as an input of the shift budget, on the final layout at each
 # corner; it fails on a negative slack
+TIMING_CORNERS ?= slow typical fast
 scan-en-timing: $(FINAL).odb
 	@mkdir -p $(FINAL_LOGS)
-	for corner in slow typical fast; do \
-	    TIMING_CORNER=$$corner TIMING_STAGE=$(FINAL_STAGE) FLOW_BUILD=$(FINAL_BUILD) \
+	for corner in $(TIMING_CORNERS); do \
+	    TIMING_CORNER=$$corner TIMING_STAGE=$(FINAL_STAGE) FLOW_BUILD=$(FINAL_BUILD) $(if $(TIMING_PINS),TIMING_PINS='$(TIMING_PINS)') \
 	        $(PNR) -log $(FINAL_LOGS)/scan_en_timing_$$corner.log scripts/scan_en_timing.tcl > /dev/null \
 	        || { tail -20 $(FINAL_LOGS)/scan_en_timing_$$corner.log; exit 1; }; \
 	    cat $(FINAL_BUILD)/scan_en_timing_$$corner.txt; \

@@ -552,3 +552,61 @@ brings the pin closest to the mean register arrival less the internal delay.
 ``reg_clk`` reaches the register block at the north edge within 420 ps. The
 ``axi_phase`` flip-flop is placed at its pin, because its 0.80 ns budget
 leaves about 170 ps.
+
+Scan
+----
+
+Every flip-flop but the two stages of each reset synchronizer becomes a scan
+flip-flop of the same drive after the floorplan, and the flow stitches 16
+chains in the order of a first global placement, one for each
+``scan_in``/``scan_out`` pair. Each ``scan_out`` leaves through an AND with
+``scan_en``, so it stays low in functional operation, and through a buffer
+beside its pin. ``scan_en`` also drives the test enable of every clock gate,
+which holds the gates open in shift. In functional operation the constraints
+hold ``scan_en`` at 0; in shift it is an input of the 4.0 ns shift budget and
+reaches 28,781 scan flip-flop enables, 232 clock-gate test enables and the
+16 ``scan_out`` gates through a tree of buffers and inverters.
+
+The ``scan_en`` port and its tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the layouts of releases 1.0 and 1.1 the ``scan_en`` port net drove two
+cells: the tree's first inverter (``rebuffer905``, INVx4, 30 um from the pin)
+and one scan flip-flop enable, ``u_scorer.next_range[4]`` (SDFHx1, 1 um from
+the pin). That enable missed hold by 52 ps at SS in the sign-off's timing,
+and the pin failed the sign-off's rule that every port meets a buffer, so
+both releases were signed off with ``scan_en`` held at 1 in shift. The port
+net's loads were read by query (``scripts/scan_en_loads.tcl``) in each stage
+database of the release 1.0 flow:
+
+- floorplan and supply grid: the port net drives all 28,995 enables,
+  since synthesis builds no tree,
+- global placement: timing-driven placement repairs the design and builds the
+  tree, and leaves the one enable nearest the pin on the port net beside the
+  tree's first inverter. From this stage on the port net has these two loads
+  and no other,
+- placement: the port buffering inserts a buffer on 443 inputs, but not on
+  ``scan_en``. The functional constraints hold ``scan_en`` at 0, and the
+  buffering passes over an input held at a constant. Run on the global
+  placement database with the case value lifted, the same command buffers
+  ``scan_en`` too (444 inputs), and the port net then drives that buffer
+  alone,
+- clock tree, route and final stage: unchanged; design repair runs with the
+  case value lifted, but it only sizes and buffers for slew, capacitance and
+  fanout, and one SDFHx1 enable near the pin breaks none of them.
+
+So the miss came from two steps: the tree built by placement's repair left
+one load on the driver net, and the port buffering, run with ``scan_en``
+held constant, skipped the one input that needed it.
+
+Fix for the next full layout: run the port buffering with the ``scan_en``
+case value lifted, as design repair already is, and end the placement stage
+with a check that every input port net with loads drives exactly one cell, a
+buffer or an inverter. The 1.0 flow scripts stay as they are, so that the
+flow still rebuilds the release 1.0 database.
+
+Release 1.2 fixes the released layout as a metal-only ECO (``eco/scan_en.tcl``):
+the enable moves onto an existing net of the tree with the true polarity,
+chosen by a query of its distance and arrival at SS, TT and FF, and only the
+port net and that net are routed again. The port net then drives the tree's
+first inverter alone, and ``scan_en`` is timed in shift with no case value.

@@ -59,6 +59,32 @@ dict for {kind pins} $endpoints {
     utl::report $line
   }
 }
+# named endpoints, such as a moved load, before and after an ECO
+if {[info exists ::env(TIMING_PINS)]} {
+  set by_name [dict create]
+  foreach pin [get_pins -hierarchical */SE] {
+    dict set by_name [get_full_name $pin] $pin
+  }
+  foreach name $::env(TIMING_PINS) {
+    if {![dict exists $by_name $name]} {
+      error "no enable pin $name"
+    }
+    set pin [dict get $by_name $name]
+    foreach {delay check} {max setup min hold} {
+      set paths [find_timing_paths -from [get_ports scan_en] -to $pin -path_delay $delay]
+      if {[llength $paths] != 1} {
+        error "no $check path from scan_en to $name"
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      if {$slack < 0} {
+        incr negative
+      }
+      set line [format "%s pin %s %s: %.1f ps" $corner $name $check $slack]
+      puts $report $line
+      utl::report $line
+    }
+  }
+}
 close $report
 report_checks -from [get_ports scan_en] -path_delay min -format full_clock_expanded -digits 1 \
   > $build/scan_en_hold_$corner.rpt
