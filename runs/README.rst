@@ -47,6 +47,9 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 022  release 1.1, release      32da128  sign-off   +46.6       0    +10.8    0     0            42,483
      bars, clean clone,
      SIGNOFF PASS
+023  scan_en cause, metal-only 0c658e9  partial    +46.6       0    +10.8          0            42,483
+     ECO, scan_en timed in              sign-off
+     shift
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire
