@@ -133,8 +133,47 @@ if {[llength $port_loads] != 1} {
   error "the port net still drives [llength $port_loads] cells"
 }
 
-# route the changed nets again, and nothing else
+# the places of the M5 to M6 vias on a net's wires, and its layers
+proc wire_summary {net} {
+  set layers [dict create]
+  set cuts {}
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  if {[$net getWire] eq "NULL"} {
+    return [list $layers $cuts]
+  }
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set name "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+      if {$name eq "M5-M6"} {
+        lappend cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    } else {
+      set name [[$shape getTechLayer] getName]
+    }
+    dict incr layers $name
+  }
+  return [list $layers $cuts]
+}
+set cuts_before {}
+foreach net $changed {
+  lappend cuts_before {*}[lindex [wire_summary $net] 1]
+}
+
+# Route the changed nets again, and nothing else. Their global routes are
+# asked to keep to M2 to M5: every via that the router puts from M5 to M6
+# carries a V5.M6 marker of the kit's stock class, and the first trial,
+# routed on M2 to M7, added two such vias on the port net and with them two
+# stock markers (run 024). The detailed route keeps the flow's layers,
+# because a narrower range takes the wires of every other net on M6 and M7
+# for violations.
 global_route
+set_routing_layers -signal M2-M5
 global_route -start_incremental
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
@@ -144,6 +183,24 @@ foreach net $changed {
 global_route -end_incremental
 detailed_route -output_drc $eco_build/${stage}_route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# The routed nets may add no M5 to M6 via: each of their vias after the
+# route stands where one stood before.
+set cuts_after {}
+foreach net $changed {
+  lassign [wire_summary $net] layers cuts
+  if {[dict size $layers] == 0} {
+    error "[$net getName] has no wire after the route"
+  }
+  note "wires of [$net getName]: [lsort [dict keys $layers]], [llength $cuts] M5 to M6 vias"
+  lappend cuts_after {*}$cuts
+}
+foreach cut $cuts_after {
+  if {$cut ni $cuts_before} {
+    error "the route added an M5 to M6 via at $cut"
+  }
+}
+note "M5 to M6 vias of the routed nets: [llength $cuts_before] before, [llength $cuts_after] after, none new"
 set antenna_violations [check_antennas -report_file $eco_build/${stage}_antenna.rpt]
 global_connect
 note "nets routed again: [lmap net $changed {$net getName}]"
