@@ -13,11 +13,22 @@ shapes, with the same cells in the same places. It was signed off in run
 021, which wrote its record, and released in run 022, ``make signoff`` with
 the release bars from a clean clone of commit ``32da128``, which gave the
 same figures and the same hand-off views (the GDS aside, whose stream carries
-its time of writing). The ports and registers are specified in the Jeonju-CME
-interface, and the inside of the block in the Jeonju-CME design plan.
+its time of writing). Release 1.2 is a metal-only ECO on the final database
+of release 1.1: one scan flip-flop enable moves from the ``scan_en`` port
+net onto a net of its buffer tree, and only those two nets are routed again,
+so that ``scan_en`` is timed in shift with no case value. Its whole
+sign-off, which wrote its record, is run 025; its release run, ``make
+signoff`` with the release bars from a clean clone, has not been run yet, so
+the released views are still those of release 1.1. Where the two differ
+(the shift constraints and the conditions on ``scan_en``), this document
+gives both. The Jeonju-CME release notes give each release's changes and
+runs. The ports and registers are specified in the
+Jeonju-CME interface, and the inside of the block in the Jeonju-CME design
+plan.
 
 Each figure below names the run that produced it. The hand-off views of
-release 1.1 come from its ECO database. Figures of release 1.0 that the ECO
+release 1.2 come from its ECO database (run 025), those of release 1.1 from
+the grid ECO's (runs 021 and 022). Figures of release 1.0 that the ECOs
 cannot change (the outline, the pins, the cells and the scan chains) keep the
 runs that measured them. Figures marked "run 015 views" are read from the
 hand-off views that ``make handoff`` wrote from the run 015 layout. The release run 017 built the same layout from the same flow
@@ -373,6 +384,14 @@ file                contents                                     use
                     arrivals
 =================== ============================================ ========================
 
+The shift constraints of release 1.2 (``cme_shift.sdc``) hold no case value
+on ``scan_en``: it is timed as an input of the shift budget. Those of release
+1.1 held it at 1; that case value now stands in
+``constraints/cme_shift_case.sdc``, which only the configurations of
+releases 1.0 and 1.1 read and which ``make signoff-1.1`` and ``make
+signoff-1.0`` add to their views. The functional constraints and the
+constraints of the models hold ``scan_en`` at 0 in every release.
+
 The constraint files as kept read the port budgets from a procedure file of
 the sign-off installation. Outside it, ``cme.sdc`` is the one to read. The
 memories in ``cme.gds`` are empty cells, because the kit memories have no
@@ -409,7 +428,8 @@ constraints of the block contain:
 * ``reg_clk`` as a generated clock on the gate output, with edges ``{1 2 5}``
   in the functional mode and ``{1 2 3}`` in shift, where the gate is open for
   every pulse,
-* ``scan_en`` held at 0 in the functional mode and at 1 in shift,
+* ``scan_en`` held at 0 in the functional mode, and in shift timed as an
+  input with the shift budget (no case value),
 * propagated clocks,
 * the OCV derates above, 10 % on the memory cells,
 * a bound on the reset paths into the instance and no hold check on them,
@@ -446,20 +466,25 @@ Signed-off timing
 The worst slack of the sign-off, with extracted wires and 5 % OCV, was:
 
 ========== ====== ============ =========== ============ ===========
-mode       corner setup, 1.1   hold, 1.1   setup, 1.0   hold, 1.0
+mode       corner setup, 1.2   hold, 1.2   setup, 1.0   hold, 1.0
 ========== ====== ============ =========== ============ ===========
 functional SS     +46.6 ps     +33.2 ps    +46.0 ps     +33.2 ps
 functional TT     +103.2 ps    +22.9 ps    +103.5 ps    +23.1 ps
 functional FF     +118.2 ps    +10.8 ps    +118.6 ps    +12.7 ps
 shift      SS     +438.3 ps    +33.2 ps    +438.3 ps    +33.2 ps
+shift      TT     +460.4 ps    +22.9 ps    not given    not given
 shift      FF     +472.1 ps    +10.8 ps    +472.1 ps    +12.7 ps
 ========== ====== ============ =========== ============ ===========
 
-The figures of release 1.1 are those of runs 021 and 022, those of release 1.0 of run
-015. The hold repair of release 1.0 worked to a 15 ps margin, because
-chip-level flat timing of a block read 4 to 6 ps of hold worse than the block
-alone in this flow. The grid ECO of release 1.1 could add no buffer, and the
-nets that it routed again left +10.8 ps at FF, at the scan input of
+The figures of release 1.2 are those of run 025, those of release 1.0 of
+run 015. In release 1.0 the shift mode was timed with ``scan_en`` held
+at 1; in release 1.2 ``scan_en`` is timed as an input (Scan, below), and
+none of its paths is the worst of its mode. Release 1.1 (runs 021 and 022)
+gave the same figures as release 1.2 in every row it reported. The hold
+repair of release 1.0 worked to a 15 ps margin, because chip-level flat
+timing of a block read 4 to 6 ps of hold worse than the block alone in this
+flow. The grid ECO of release 1.1 could add no buffer, and the nets that it
+routed again left +10.8 ps at FF, at the scan input of
 ``u_tree.g_leaf[2].u_node.g_input[0].u_queue.g_entry[1].stored[209]`` from a
 flip-flop of ``g_run[4].u_unpacker``, still above that loss. The ten worst hold
 paths of release 1.0's FF report end at flip-flops, none at a memory pin, so
@@ -563,40 +588,61 @@ simulation of the final netlist passed a random pattern through all 16 chains
 at 100 MHz, with both resets released and the functional inputs idle (run
 015).
 
-``scan_en`` is held at 0 in the functional mode and at 1 in shift by the
-signed-off constraints. It drives a buffer tree of 1,534 buffers to the 28,781
-scan flip-flop enables, the 232 clock gate test enables and the 16 ``scan_out``
-gates (run 015). Timed as an input of the shift budget, 4.0 ns late and 0 ns
-early against ``core_clk``, without the case value, it gave this worst slack:
+``scan_en`` is held at 0 in the functional mode. In shift it is an input of
+the shift budget, 4.0 ns late and 0 ns early against ``core_clk``, like
+``scan_in``, and the signed-off shift constraints of release 1.2 hold no case
+value on it. It drives a tree of 1,607 buffers and inverters to the 28,781
+scan flip-flop enables, the 232 clock gate test enables and the 16
+``scan_out`` gates (release 1.0 final database, run 023), and the port drives the
+tree's first inverter alone.
 
-=============================== ========== ========== ========== ==========
-endpoints                       setup, SS  hold, SS   setup, FF  hold, FF
-=============================== ========== ========== ========== ==========
-scan flip-flop enables          +4430 ps   -41.4 ps   +5161 ps   -16.8 ps
-clock gate test enables         +4384 ps   +322.2 ps  +5141 ps   +192.0 ps
-``scan_out`` gates              +456 ps    +323.8 ps  +1179 ps   +147.0 ps
-=============================== ========== ========== ========== ==========
+In releases 1.0 and 1.1 one enable, ``u_scorer.next_range[4]``, hung on the
+port net beside that inverter and missed hold when ``scan_en`` was timed
+(-51.9 ps at SS and -41.5 ps at FF in the sign-off's timing, run 020), so
+those releases were signed off with ``scan_en`` held at 1 in shift. The ECO
+of release 1.2 moved that enable onto ``net856``, a net of the tree with the
+true polarity 0.58 um from it, and routed again only the port net and
+``net856``; no cell was added (runs 023 and 025). The plan's scan section
+gives the cause.
 
-These figures are those of ``make scan-en-timing`` on the release 1.1 layout,
-with the flow's extraction (run 020). The sign-off's own timing of the
-release 1.0 layout gave -51.9 ps at SS and -41.5 ps at FF for the same miss,
-and passed every other endpoint (run 020). The one miss is
-``u_scorer.next_range[4]``, whose enable hangs on the port net ahead of the
-buffer tree, and it also fails the sign-off's rule that a port drives a
-buffer before any logic. Its fix needs a buffer, so the signed-off shift
-constraints keep the case value, and the miss is open for the next layout
-change.
+The sign-off's timing of release 1.2, with its extraction, gave this worst
+slack from ``scan_en`` (run 025):
 
-Until then the test controller of the chip must meet these conditions at the
-``scan_en`` pin, counted from the mean arrival of ``core_clk`` at the block's
-registers (294 ps after the ``core_clk`` pin at SS):
+=============================== ========== ========== ========== ========== ========== ==========
+endpoints                       setup, SS  hold, SS   setup, TT  hold, TT   setup, FF  hold, FF
+=============================== ========== ========== ========== ========== ========== ==========
+scan flip-flop and clock gate   +4429 ps   +81.7 ps   +4913 ps   +41.4 ps   +5179 ps   +17.7 ps
+test enables
+the moved enable                +5497 ps   +210.4 ps  +5661 ps   +124.6 ps  +5755 ps   +75.6 ps
+``scan_out``                    +539 ps               +982 ps               +1225 ps
+=============================== ========== ========== ========== ========== ========== ==========
+
+The worst hold is at ``g_run[4].u_unpacker.g_token[0].stored[89]`` at each
+corner and the worst setup at the test enable of
+``g_run[3].u_unpacker.g_entry[7].u_entry_gate``. ``make scan-en-timing``
+gave the same picture with the flow's extraction on the first trial of the
+ECO, whose port net took another route (run 023): worst hold +90.3, +47.0
+and +40.3 ps at SS, TT and FF.
+
+The test controller of the chip therefore has to meet the shift budget of
+``scan_en`` and nothing more: counted from the mean arrival of ``core_clk``
+at the block's registers (294 ps after the ``core_clk`` pin at SS),
+``scan_en`` changes no earlier than the rising ``core_clk`` edge and settles
+no later than 4.0 ns after it, as ``scan_in`` does, and ``scan_out`` is valid
+within the same 4.0 ns output budget. The block places no further hold or
+settling requirement on ``scan_en``.
+
+Release 1.1, whose views are the released ones until the release run of
+1.2, was signed off with ``scan_en`` held at 1 in shift. With its views the
+test controller of the chip must meet these conditions at the ``scan_en``
+pin, counted from the same mean arrival:
 
 * ``scan_en`` settles at least 1.7 ns before the next rising ``core_clk``
   edge, shift or capture (the clock gate test enables need 1.58 ns at SS in
   the sign-off's timing and 1.62 ns with the flow's extraction),
 * ``scan_en`` stays stable for at least 60 ps after each rising edge of
-  ``core_clk``, which covers the hold miss at every corner with 8 ps to
-  spare, or changes only while ``core_clk`` is stopped,
+  ``core_clk``, which covers the hold miss of release 1.1 at every corner
+  with 8 ps to spare, or changes only while ``core_clk`` is stopped,
 * ``scan_out`` is read no earlier than 1.6 ns after ``scan_en`` rises (1.55
   ns at SS with the flow's extraction).
 
@@ -643,7 +689,7 @@ These points were not checked:
   standard cells, on the router's V5 vias and on the grid's V7 cuts (run 020).
 * The kit has no LVS deck. The LVS check traced the metal and vias of the GDS
   to the cell pins and extracted no device (run 015).
-* The equivalence checks held ``scan_en`` at 0 (runs 015 and 021).
+* The equivalence checks held ``scan_en`` at 0 (runs 015, 021 and 024).
 * The sign-off's check of the final netlist against the RTL proves 90,510 of
   its 90,525 compare points. The other 15, the register ``u_reader.a_base``,
   rest on 64 random runs of 20,000 cycles (runs 015, 017, 019, 021 and
@@ -654,8 +700,8 @@ These points were not checked:
   covers what ``u_reader.a_base`` drives, but it does not prove that
   register's next state on its own (run 020; its verdict line is quoted in
   the Design tools notes, section Log excerpts).
-* The signed-off shift constraints hold ``scan_en`` at 1, and its one hold
-  miss without the case value was not mended (Scan, above).
+* Scan shift and capture are timed and the shift simulated, but no test
+  pattern was generated or run, and no fault coverage was measured.
 * The drop was analysed at the typical corner only (runs 015 and 020).
 * The hand-off views are written and checked by ``make signoff`` after the
   sign-off run, and the sign-off itself does not read them.

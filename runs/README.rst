@@ -50,6 +50,12 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 023  scan_en cause, metal-only 0c658e9  partial    +46.6       0    +10.8          0            42,483
      ECO, scan_en timed in              sign-off
      shift
+024  scan_en ECO trial A,      661b273  sign-off   +46.6       0    +10.8    0     0            42,483
+     whole sign-off, goals
+     missed by 2 markers
+025  scan_en ECO trial B,      ad2e2df  sign-off   +46.6       0    +10.8    0     0            42,483
+     SIGNOFF PASS, record
+     written
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

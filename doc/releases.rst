@@ -1,0 +1,169 @@
+Jeonju-CME release notes
+========================
+
+Each release of the ``cme`` hard block: the commit it is named by, what
+changed from the release before, the runs that built and signed it off, and
+what it closed. Figures name the run records in ``runs/`` that made them.
+The README gives the current release and its targets.
+
+.. contents::
+   :local:
+
+Release 1.2 (in progress)
+-------------------------
+
+Commit
+   Not yet named: the release run, ``make signoff`` with the release bars
+   from a clean clone with an empty build folder, has not been run. The
+   layout signed off in run 025 is that of commit ``ad2e2df``.
+
+Change
+   A metal-only ECO on the final database of release 1.1,
+   ``eco/scan_en.tcl`` (``make scan-en-eco``, database in
+   ``build/eco_scan/``). In releases 1.0 and 1.1 the ``scan_en`` port net
+   drove the first inverter of its buffer tree and, beside it, one scan
+   flip-flop enable, ``u_scorer.next_range[4]/SE``. The ECO moves that enable
+   onto ``net856``, a net of the tree with the true polarity 0.58 um from it,
+   chosen by a query of the start at SS, TT and FF, and routes again the
+   port net and ``net856`` and no other net, adding no M5 to M6 via. No cell
+   is added, removed, resized or moved, and the RTL, placement and base
+   layers are those of release 1.1. The port net now drives the tree's first
+   inverter alone.
+
+   The shift constraints no longer hold ``scan_en`` at 1: it is an input of
+   the shift budget, timed to every scan flip-flop enable and clock-gate
+   test enable. The case value moved, with its reason, into
+   ``constraints/cme_shift_case.sdc``, which only the configurations of
+   releases 1.0 and 1.1 add to their shift mode. The hand-off views of 1.2
+   carry the shift constraints without it.
+
+   The plan's scan section records the cause with the flow change that would
+   prevent it in the next full layout; the 1.0 flow scripts are unchanged,
+   so the flow still rebuilds the databases of releases 1.0 and 1.1.
+
+Sign-off
+   ``signoff/cme_scan.toml`` includes the locked limits. Its ``[frozen]``
+   table holds the ECO database to the final DEF of release 1.1: logic,
+   placement, base layers, clock tree, pins, pin order and outline, and the
+   wires of M8, M9, V7 and V8. Its goals are no more stock design rule
+   markers than release 1.1 in the same draw (64,593) and no cell added,
+   removed, resized or moved. ``make signoff`` judges this layout.
+
+Runs
+   - Run 023: the cause, read from the stage databases of release 1.0; the
+     ECO's query and first trial (A, the nets routed on M2 to M7);
+     ``scan_en`` timed at SS, TT and FF before and after; a partial sign-off.
+   - Run 024: the whole sign-off of trial A with ``--record`` passed every
+     check but the goals: two stock V5.M6 markers more than release 1.1, on
+     the port net's new M5 to M6 vias. Its figures were not kept as a record.
+   - Run 025: trial B, with no new M5 to M6 via; the whole sign-off with
+     ``--record`` gave ``SIGNOFF PASS cme_scan: 29 passed``, with the frozen
+     check and every goal passing (64,593 stock markers, the figure of
+     release 1.1) and 2 nets routed again. Its own checks had not finished
+     when the session's landing time came.
+
+Still open
+   The release run from a clean clone, which names the release commit; the
+   design rule draws of the release 1.0 seeds on the 1.2 layout (the release
+   run's draw and seeds 10 and 12 are drawn, seeds 1 to 9, 11 and 13 are
+   not), with the marker counts by rule over the same windows of 1.0, 1.1
+   and 1.2.
+
+Release 1.1
+-----------
+
+Commit
+   ``32da128``.
+
+Change
+   A metal-only ECO on the final database of release 1.0: ``eco/grid.tcl``
+   (``make grid-eco``, database in ``build/eco/``) redraws the supply grid's
+   vias so that every cut meets the kit's via width rules, cuts the M6 supply
+   straps into segments that end on their V5 cuts, and routes again the 1,549
+   signal nets near the new shapes. No cell is added, removed, resized or
+   moved; the base layers, pins and outline are those of release 1.0, and the
+   RTL is unchanged. The plan's power grid section derives the new vias, and
+   run 020 records the three trials that led to them. Beside the ECO, its
+   sign-off configuration and its make targets, the only change from 1.0 was
+   a written reason in the shift constraints for holding ``scan_en`` at 1.
+
+Sign-off
+   ``signoff/cme_eco.toml`` includes the same locked limits as
+   ``signoff/cme.toml``. Its ``[frozen]`` table holds the ECO database to the
+   final DEF of release 1.0: netlist, placement, base layers, clock tree,
+   pins, pin order and outline, and the wires of M8, M9, V7 and V8. Its goals
+   are fewer stock design rule markers than release 1.0 in the same draw
+   (108,347) and no cell added, removed, resized or moved. ``make
+   signoff-1.1`` judges this layout again.
+
+Runs
+   - Run 020: three grid ECO trials, judged on the release run's draw of
+     release 1.0 (stock markers from 108,347 to 64,593, none judged; drop
+     2.80 %), and ``scan_en`` timed in shift with its one hold miss.
+   - Run 021: ``make signoff SIGNOFF_BARS= SIGNOFF_ARGS=--record`` at commit
+     ``0d466df`` wrote the record of ``cme_eco`` (``SIGNOFF PASS cme_eco: 29
+     passed``), since the sign-off refuses ``--record`` beside the release
+     bars.
+   - Run 022, the release run: ``make signoff`` from a clean clone of
+     ``32da128`` with an empty build folder rebuilt release 1.0 with the same
+     final DEF (``7d552b47...``), applied the ECO (the same DEF as run 021,
+     byte for byte), and gave ``SIGNOFF PASS cme_eco: 30 passed`` with
+     ``release: true``, nothing open, the frozen check and every goal passing,
+     and every figure equal to its record; every own check and the hand-off
+     check passed, in 121 minutes. Seven more design rule draws (seeds 1 to
+     7) followed, each with 0 judged markers; with the release run's draw and
+     seeds 11 and 12 they cover 449 of the die's 784 windows.
+   - The commits from ``0d466df`` to ``32da128`` change run records,
+     documents, the tools notes and one ``Makefile`` comment, and add the
+     record; no input of a layout stage, the ECO or the configuration changed.
+
+Closed
+   The markers of V2.M3, V4.M5, V6.M7 and of V5.M6 on the supply grid's
+   vias, 44,110 in the release run's draw of release 1.0 and none in release
+   1.1; the grid ECO as a scripted stage with its own sign-off configuration;
+   the release run with the release bars and the record check, from a clean
+   clone; ``scan_en`` timed in shift as an input of the shift budget, with its
+   one miss recorded (release 1.2 mends it); the 15 compare points of the
+   rtl check that rest on random cycles, stated in the integration notes.
+
+Release 1.0
+-----------
+
+Commit
+   ``f493054``.
+
+Change
+   The first signed-off layout: the frozen RTL (commit ``d00e384``) and with
+   it the outline, die and core 270.216 x 270.270 um (73,031 um2, against the
+   die area goal of at most 73,032 um2), which 54 % utilization of the
+   scan-inserted netlist gives (the plan's floorplan section derives it).
+   From the freeze on, an RTL change needs a reason from a report, a review
+   or a failing test.
+
+Sign-off
+   ``signoff/cme.toml`` (``make signoff-1.0``).
+
+Runs
+   - Run 015: the hold ECO on the routed database, the drop on the frozen
+     outline and the hand-off views (commit ``69fc68d``).
+   - Run 016: a first release run that did not finish in its session.
+   - Run 017, the release run: ``make signoff SIGNOFF_ARGS=--release`` from a
+     clean clone of ``f493054`` with an empty build folder gave ``SIGNOFF PASS
+     cme: 29 passed`` with the release bars and nothing open, passed every own
+     check, wrote the hand-off views and passed their check, in 147 minutes.
+     It rebuilt the layout of run 015 with the same final DEF, the same
+     hand-off views byte for byte and the same figures.
+   - Run 018: eleven design rule draws, 454 of 784 windows, 0 judged.
+   - Run 019: on a new build machine with an empty cache, the committed files
+     rebuilt the same final DEF and the release run passed again with the same
+     figures; three more draws brought the union to 473 of 784 windows over
+     fourteen draws (the release run's draw and seeds 1 to 13).
+
+Closed
+   The planned size, corrected to the frozen netlist with a table by unit in
+   the plan; the drop analysed on a bump array derived from the frozen
+   outline; hold at FF raised to +12.7 ps by a hold ECO on the routed
+   database, for chip-level flat timing; insertion delay from the pin beside
+   the figure from the source; coverage in CI; ``make signoff`` failing on any
+   verdict but ``SIGNOFF PASS``; the hand-off views, built and checked by
+   ``make signoff``; the integration notes.
