@@ -56,6 +56,9 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 025  scan_en ECO trial B,      ad2e2df  sign-off   +46.6       0    +10.8    0     0            42,483
      SIGNOFF PASS, record
      written
+026  release 1.2, release      4a47f0a  sign-off   +46.6       0    +10.8    0     0            42,483
+     bars, clean clone,
+     SIGNOFF PASS
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire
