@@ -59,6 +59,9 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 026  release 1.2, release      4a47f0a  sign-off   +46.6       0    +10.8    0     0            42,483
      bars, clean clone,
      SIGNOFF PASS
+027  fourteen design rule      4a47f0a  drc                                        0 judged
+     draws of 1.2, 473 of 784
+     windows
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire
