@@ -17,18 +17,17 @@ its time of writing). Release 1.2 is a metal-only ECO on the final database
 of release 1.1: one scan flip-flop enable moves from the ``scan_en`` port
 net onto a net of its buffer tree, and only those two nets are routed again,
 so that ``scan_en`` is timed in shift with no case value. Its whole
-sign-off, which wrote its record, is run 025; its release run, ``make
-signoff`` with the release bars from a clean clone, has not been run yet, so
-the released views are still those of release 1.1. Where the two differ
-(the shift constraints and the conditions on ``scan_en``), this document
-gives both. The Jeonju-CME release notes give each release's changes and
+sign-off, which wrote its record, is run 025, and its release run, ``make
+signoff`` with the release bars from a clean clone of commit ``4a47f0a``,
+is run 026. Release 1.2 is the current release, and this document describes
+its views. The Jeonju-CME release notes give each release's changes and
 runs. The ports and registers are specified in the
 Jeonju-CME interface, and the inside of the block in the Jeonju-CME design
 plan.
 
 Each figure below names the run that produced it. The hand-off views of
-release 1.2 come from its ECO database (run 025), those of release 1.1 from
-the grid ECO's (runs 021 and 022). Figures of release 1.0 that the ECOs
+release 1.2 come from its ECO database (run 026); where a figure is given
+for release 1.1 too, it comes from the grid ECO's (runs 021 and 022). Figures of release 1.0 that the ECOs
 cannot change (the outline, the pins, the cells and the scan chains) keep the
 runs that measured them. Figures marked "run 015 views" are read from the
 hand-off views that ``make handoff`` wrote from the run 015 layout. The release run 017 built the same layout from the same flow
@@ -130,7 +129,8 @@ straps at the outline as supply pin shapes. The chip connects the supply on M9
 only, because the drop analysis feeds the block there.
 
 Release 1.1 keeps every strap's width and place and every supply pin shape of
-release 1.0. It redraws the grid's vias so that each cut lies on an edge of
+release 1.0, and release 1.2 keeps the grid of release 1.1 unchanged. Release
+1.1 redraws the grid's vias so that each cut lies on an edge of
 the metal above, as the kit's via width rules ask, and cuts the M6 straps into
 segments, as the power grid section of the Jeonju-CME design plan derives:
 
@@ -177,6 +177,8 @@ joined to the block's strap, that delivers the rail there.
 ======= ==== ================= ============= =======
 release rail static drop       average drop  run
 ======= ==== ================= ============= =======
+1.2     VDD  2.80 % (19.6 mV)                026
+1.2     VSS  2.68 % (18.7 mV)                026
 1.1     VDD  2.80 % (19.6 mV)  6.6 mV        020
 1.1     VSS  2.68 % (18.7 mV)  5.8 mV        020
 1.0     VDD  2.41 % (16.9 mV)  6.8 mV        015
@@ -260,12 +262,12 @@ model          corner           ``max_clock_tree_path``,     ``min_clock_tree_pa
 ``cme_fast``   FF, 0.77 V, 0 C  207.89 and 213.69 ps         113.70 and 119.59 ps
 ============== ================ ============================ ============================
 
-The figures in this table are those of the release 1.1 views (runs 021
-and 022). The
-views of release 1.0 gave at most 0.3 ps more (run 015). Derated by 1.05
+The figures in this table are those of the release 1.2 views (run 026),
+equal to those of the release 1.1 views (runs 021 and 022). The views of
+release 1.0 gave at most 0.3 ps more (run 015). Derated by 1.05
 late and 0.95 early, as the chip derates them, they equal the latest register
 and the earliest memory clock pin of the same top timed flat, to 0.01 ps
-(``make check-handoff``, runs 015 and 021).
+(``make check-handoff``, runs 015, 021 and 026).
 
 Balancing at the chip
 ~~~~~~~~~~~~~~~~~~~~~
@@ -476,7 +478,7 @@ shift      TT     +460.4 ps    +22.9 ps    not given    not given
 shift      FF     +472.1 ps    +10.8 ps    +472.1 ps    +12.7 ps
 ========== ====== ============ =========== ============ ===========
 
-The figures of release 1.2 are those of run 025, those of release 1.0 of
+The figures of release 1.2 are those of runs 025 and 026, those of release 1.0 of
 run 015. In release 1.0 the shift mode was timed with ``scan_en`` held
 at 1; in release 1.2 ``scan_en`` is timed as an input (Scan, below), and
 none of its paths is the worst of its mode. Release 1.1 (runs 021 and 022)
@@ -606,7 +608,7 @@ true polarity 0.58 um from it, and routed again only the port net and
 gives the cause.
 
 The sign-off's timing of release 1.2, with its extraction, gave this worst
-slack from ``scan_en`` (run 025):
+slack from ``scan_en`` (runs 025 and 026):
 
 =============================== ========== ========== ========== ========== ========== ==========
 endpoints                       setup, SS  hold, SS   setup, TT  hold, TT   setup, FF  hold, FF
@@ -632,19 +634,10 @@ no later than 4.0 ns after it, as ``scan_in`` does, and ``scan_out`` is valid
 within the same 4.0 ns output budget. The block places no further hold or
 settling requirement on ``scan_en``.
 
-Release 1.1, whose views are the released ones until the release run of
-1.2, was signed off with ``scan_en`` held at 1 in shift. With its views the
-test controller of the chip must meet these conditions at the ``scan_en``
-pin, counted from the same mean arrival:
-
-* ``scan_en`` settles at least 1.7 ns before the next rising ``core_clk``
-  edge, shift or capture (the clock gate test enables need 1.58 ns at SS in
-  the sign-off's timing and 1.62 ns with the flow's extraction),
-* ``scan_en`` stays stable for at least 60 ps after each rising edge of
-  ``core_clk``, which covers the hold miss of release 1.1 at every corner
-  with 8 ps to spare, or changes only while ``core_clk`` is stopped,
-* ``scan_out`` is read no earlier than 1.6 ns after ``scan_en`` rises (1.55
-  ns at SS with the flow's extraction).
+Releases 1.0 and 1.1 were signed off with ``scan_en`` held at 1 in shift,
+and their views left the test controller a hold and settling requirement on
+``scan_en`` that the block caused. A chip on the views of release 1.2 has
+none of it.
 
 Capture with ``scan_en`` low at 1.0 GHz is covered by the functional timing.
 No test patterns or fault coverage come with the block.
@@ -665,7 +658,7 @@ slack of the memory paths               at least +46.0   typical-only views,    
 ``core_clk`` skew with the memories     67.7 ps          internal clock delay of    015
                                                          50 ps (256x64) and 80 ps
                                                          (64x256)
-``min_clock_tree_path``, slow model     163.76 ps        a memory clock pin         021 views
+``min_clock_tree_path``, slow model     163.76 ps        a memory clock pin         026 views
 memory power at full load               77.4 mW          typical view, 1.5 mW for   015
                                                          each memory
 total power at full load                102.3 mW         memory power               015
@@ -677,24 +670,24 @@ DRC and LVS                             passed           memories as their LEF p
 These points were not checked:
 
 * The design rule deck of the sign-off runs on a draw of 157 of the 784
-  windows of the die. Fourteen draws were run on the release 1.0 layout (the
-  release run's and seeds 1 to 10, run 018; seeds 11 to 13, run 019), which
-  together cover 473 windows (60.3 % of the die). Release 1.1 was drawn on
-  the release run's windows (runs 020, 021 and 022), on seeds 11 and 12
-  (run 021) and on seeds 1 to 7 (run 022), 449 windows in all (57.3 % of the
-  die), with no judged marker. The draws only pick windows that hold standard cells, so the windows
-  over the macros alone were never checked. The markers of the rules that
-  stock blocks also break were not judged. In release 1.1 they are 64,593 in
-  the release run's draw, against 108,347 in release 1.0, and most lie in the
-  standard cells, on the router's V5 vias and on the grid's V7 cuts (run 020).
+  windows of the die. Fourteen draws were run on the release 1.2 layout, the
+  release run's and seeds 1 to 13 (runs 026 and 027), which together cover
+  473 windows (60.3 % of the die), the windows of the fourteen draws of
+  release 1.0 (runs 018 and 019), with no judged marker. The draws only pick
+  windows that hold standard cells, so the windows over the macros alone
+  were never checked. The markers of the rules that stock blocks also break
+  were not judged. In release 1.2 they are 64,593 in the release run's draw,
+  against 108,347 in release 1.0, and most lie in the standard cells, on the
+  router's V5 vias and on the grid's V7 cuts (runs 020 and 027).
 * The kit has no LVS deck. The LVS check traced the metal and vias of the GDS
   to the cell pins and extracted no device (run 015).
-* The equivalence checks held ``scan_en`` at 0 (runs 015, 021 and 024).
-* The sign-off's check of the final netlist against the RTL proves 90,510 of
-  its 90,525 compare points. The other 15, the register ``u_reader.a_base``,
-  rest on 64 random runs of 20,000 cycles (runs 015, 017, 019, 021 and
-  022). The
-  project's own equivalence run of the placed netlist (``make eq-place``,
+* The equivalence checks held ``scan_en`` at 0 (runs 015, 021, 024 and
+  026).
+* The sign-off's check of the final netlist against the RTL proves all its
+  compare points but 15 (90,447 or 90,525 in all, as the register count of
+  the check varies between runs). The other 15, the register
+  ``u_reader.a_base``, rest on 64 random runs of 20,000 cycles (runs 015,
+  017, 019, 021, 022, 025 and 026). The project's own equivalence run of the placed netlist (``make eq-place``,
   before the clock tree and the hold ECO) proves the netlist equal to the RTL
   at its 435 outputs and 3,630 memory pins with the registers free, so it
   covers what ``u_reader.a_base`` drives, but it does not prove that

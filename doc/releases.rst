@@ -9,13 +9,11 @@ The README gives the current release and its targets.
 .. contents::
    :local:
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
 Commit
-   Not yet named: the release run, ``make signoff`` with the release bars
-   from a clean clone with an empty build folder, has not been run. The
-   layout signed off in run 025 is that of commit ``ad2e2df``.
+   ``4a47f0a``.
 
 Change
    A metal-only ECO on the final database of release 1.1,
@@ -57,17 +55,34 @@ Runs
      check but the goals: two stock V5.M6 markers more than release 1.1, on
      the port net's new M5 to M6 vias. Its figures were not kept as a record.
    - Run 025: trial B, with no new M5 to M6 via; the whole sign-off with
-     ``--record`` gave ``SIGNOFF PASS cme_scan: 29 passed``, with the frozen
-     check and every goal passing (64,593 stock markers, the figure of
-     release 1.1) and 2 nets routed again. Its own checks had not finished
-     when the session's landing time came.
+     ``--record`` at commit ``ad2e2df`` gave ``SIGNOFF PASS cme_scan: 29
+     passed``, with the frozen check and every goal passing (64,593 stock
+     markers, the figure of release 1.1) and 2 nets routed again, and wrote
+     the record of ``cme_scan``.
+   - Run 026, the release run: ``make signoff`` from a clean clone of
+     ``4a47f0a`` with an empty build folder rebuilt the final DEF of release
+     1.0 (``7d552b47...``), the grid ECO of release 1.1 (``5d087c60...``) and
+     the ``scan_en`` ECO (``903fbcdc...``, as run 025), and gave ``SIGNOFF
+     PASS cme_scan: 30 passed`` with ``release: true``, nothing open, the
+     frozen check and every goal passing, and every figure equal to its
+     record; every own check, the scan shift simulation on the 1.2 netlist
+     among them, and the hand-off check passed, in 159 minutes. The abstract
+     differs from that of release 1.1 on M4 and M5 only.
+   - Run 027: the design rule draws of the release 1.0 seeds on the 1.2
+     layout: with the release run's draw, fourteen draws (seeds 1 to 13),
+     0 judged markers in each, over the same 473 of the die's 784 windows as
+     release 1.0. In every draw that release 1.1 also ran, the markers are
+     those of 1.1 line for line. Over the same windows, the stock markers
+     fell from 297,420 in release 1.0 to 172,961 (454 windows of the release
+     run's draw and seeds 1 to 10), all of the difference on the layers that
+     the grid ECO changed.
 
-Still open
-   The release run from a clean clone, which names the release commit; the
-   design rule draws of the release 1.0 seeds on the 1.2 layout (the release
-   run's draw and seeds 10 and 12 are drawn, seeds 1 to 9, 11 and 13 are
-   not), with the marker counts by rule over the same windows of 1.0, 1.1
-   and 1.2.
+Closed
+   ``scan_en`` behind its buffer tree, timed in shift as an input of the
+   shift budget with no case value, with the port buffer rule passing; the
+   test controller's conditions on ``scan_en`` that releases 1.0 and 1.1
+   left to the chip; the cause of the miss and the flow fix for the next full
+   layout, in the plan's scan section.
 
 Release 1.1
 -----------

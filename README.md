@@ -9,25 +9,20 @@ second job type scores candidate files by their overlap with the next level.
 It is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros, delivered to the
 chip as a hard block.
 
-![routed layout of release 1.1, run 022](runs/022-final.png)
+![routed layout of release 1.2, run 026](runs/026-final.png)
 
-## Current release: 1.1
+## Current release: 1.2
 
-Release 1.1 is commit `32da128`, signed off by its release run, `make
-signoff-1.1`'s configuration run with the release bars from a clean clone of
-that commit with an empty build folder (run 022: `SIGNOFF PASS cme_eco`,
-every own check and the hand-off check passing). It is a metal-only ECO of
-the supply grid's vias on the final database of release 1.0; the RTL is that
-of release 1.0.
-
-Release 1.2 is under way: a metal-only ECO on the release 1.1 database moves
-one scan flip-flop enable from the `scan_en` port net onto a net of the
-port's buffer tree, so that `scan_en` is timed in shift with no case value
-(runs 023 to 025). Its release run has not been run. `make signoff` already
-judges the 1.2 layout with `signoff/cme_scan.toml`; `make signoff-1.1` and
-`make signoff-1.0` judge the released layouts. The release notes
-([doc/releases.rst](doc/releases.rst)) give each release's commit, changes,
-runs and what it closed.
+Release 1.2 is commit `4a47f0a`, signed off by its release run, `make
+signoff` with the release bars from a clean clone of that commit with an
+empty build folder (run 026: `SIGNOFF PASS cme_scan`, every own check and
+the hand-off check passing); run 025 wrote its record. It is a metal-only
+ECO on the final database of release 1.1: one scan flip-flop enable moves
+from the `scan_en` port net onto a net of the port's buffer tree, so that
+`scan_en` is timed in shift with no case value. The RTL is that of release
+1.0. The release notes ([doc/releases.rst](doc/releases.rst)) give each
+release's commit, changes, runs and what it closed; `make signoff-1.1` and
+`make signoff-1.0` judge the earlier releases again.
 
 The layout is built in three steps, each from the one before: the flow of
 release 1.0 (`make final`), the grid ECO of release 1.1 (`make grid-eco`) and
@@ -35,23 +30,23 @@ the `scan_en` ECO of release 1.2 (`make scan-en-eco`).
 
 ## Targets
 
-| target | limit | release 1.1 (current) | release 1.0 |
+| target | limit | release 1.2 (current) | release 1.0 |
 |---|---|---|---|
-| setup and hold, both modes, slow, typical and fast corners, 5% OCV | no negative slack | setup +46.6 ps (SS), hold +10.8 ps (FF) (021, 022) | setup +46.0 ps (SS), hold +12.7 ps (FF) (015, 017) |
-| `scan_en` in shift, as an input of the shift budget | no negative slack | held at 1 by a case value; -41.4 ps hold (SS) without it, flow extraction (020, 023) | held at 1 by a case value; -51.9 ps hold (SS) without it (020) |
-| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 (021, 022) | 1001 (015, 017) |
+| setup and hold, both modes, slow, typical and fast corners, 5% OCV | no negative slack | setup +46.6 ps (SS), hold +10.8 ps (FF) (025, 026) | setup +46.0 ps (SS), hold +12.7 ps (FF) (015, 017) |
+| `scan_en` in shift, as an input of the shift budget | no negative slack | timed with no case value: hold +81.7 ps (SS), +41.4 ps (TT), +17.7 ps (FF); setup +4,428.8 ps (SS) (025, 026) | held at 1 by a case value; -51.9 ps hold (SS) without it (020) |
+| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 (025, 026) | 1001 (015, 017) |
 | die area (goal of the frozen outline) | at most 73,032 um2 | 73,031 um2 (270.216 x 270.270 um), frozen | 73,031 um2 (015, 017) |
 | utilization at the floorplan, aspect | 54%, at most 1.3 | as 1.0, cells frozen | 54.00%, 1.000 (015, 017) |
 | flops behind clock gates | at least 90% | as 1.0, cells frozen | 99.8% of 28,785 (015, 017) |
 | SLVT cells | at most 32% | as 1.0, cells frozen | 3.4% of 125,856 (015, 017) |
-| `core_clk` skew with macro clock delay | 80 ps | 68.1 ps (021, 022) | 67.7 ps (015, 017) |
-| insertion delay, `core_clk` | 350 ps | 345.4 ps from the source, 320.7 ps from the pin (021, 022) | 346.2 ps from the source, 321.1 ps from the pin (015, 017) |
-| insertion delay, `reg_clk` | 420 ps | 315.9 ps from the source, 291.2 ps from the pin (021, 022) | 316.6 ps from the source, 291.5 ps from the pin (015, 017) |
+| `core_clk` skew with macro clock delay | 80 ps | 68.1 ps (026) | 67.7 ps (015, 017) |
+| insertion delay, `core_clk` | 350 ps | 345.4 ps from the source, 320.7 ps from the pin (026) | 346.2 ps from the source, 321.1 ps from the pin (015, 017) |
+| insertion delay, `reg_clk` | 420 ps | 315.9 ps from the source, 291.2 ps from the pin (026) | 316.6 ps from the source, 291.5 ps from the pin (015, 017) |
 | hold buffers | under 10% of cell area | as 1.0, cells frozen | 9.2% (1,811.6 of 19,596.2 um2) (015, 017) |
-| idle standard-cell power | at most 15% of full load | 10.6% (2.710 of 25.507 mW) (021, 022) | 10.6% (2.713 of 25.502 mW) (015, 017) |
-| static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.80% VDD, 2.68% VSS (020, 021, 022) | 2.41% VDD, 2.23% VSS (015, 017) |
+| idle standard-cell power | at most 15% of full load | 10.6% (2.710 of 25.507 mW) (026) | 10.6% (2.713 of 25.502 mW) (015, 017) |
+| static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.80% VDD, 2.68% VSS (025, 026) | 2.41% VDD, 2.23% VSS (015, 017) |
 | planned size | about 89,300 cells, 28,800 flops (corrected; first estimate about 48,000) | as 1.0, cells frozen | 89,285 cells, 28,785 flops in synthesis (015, 017) |
-| design rules | no marker outside the kit's stock classes | 0 judged in each of ten draws, 449 of 784 windows; 64,593 stock markers in the release run's draw (020, 021, 022) | 0 judged in each of fourteen draws, 473 of 784 windows; 108,347 stock markers in the release run's draw (017, 018, 019) |
+| design rules | no marker outside the kit's stock classes | 0 judged in each of fourteen draws, 473 of 784 windows, the windows of the 1.0 draws; 64,593 stock markers in the release run's draw (025, 026, 027) | 0 judged in each of fourteen draws, 473 of 784 windows; 108,347 stock markers in the release run's draw (017, 018, 019) |
 
 Figures name their runs. The skew, insertion, gated share, hold buffer, SLVT,
 utilization and idle power figures come from the project's own scripts and
@@ -60,21 +55,17 @@ sign-off. Insertion delay is given from the clock source, through the driving
 cell that the constraints put on `core_clk`, and from the pin, where the
 chip's tree balances to it; the limit is held against the larger figure.
 "Cells frozen" marks a figure of the cells alone, which the ECOs cannot
-change and the frozen check holds. The figures of release 1.2 are in run 025.
+change and the frozen check holds. Release 1.1 (runs 021 and 022) gave the
+same figures as release 1.2 in every row but `scan_en`, which it held at 1
+in shift, and the design rule draws (ten draws, 449 windows); release 1.2 moved one load and routed two nets again.
 
 ## What is open
 
-- Release 1.2 is not released: its release run (`make signoff` with the
-  release bars from a clean clone) has not been run, and of the fourteen
-  design rule draws of release 1.0 only the release run's draw and seeds 10
-  and 12 have been drawn on the 1.2 layout (each with 0 judged markers, run
-  025); seeds 1 to 9, 11 and 13 are still to draw, and the marker counts by
-  rule over the same windows of 1.0, 1.1 and 1.2 are still to make.
-- The design rule deck ran on 473 of the die's 784 windows of release 1.0 in
-  fourteen draws, and on 449 windows of release 1.1 in ten draws (runs 020,
-  021 and 022). Only windows with standard cells are drawn, so the windows
-  over the macros alone were never checked. Markers in the kit's stock
-  classes are not judged.
+- The design rule deck ran on 473 of the die's 784 windows of release 1.2
+  in fourteen draws, the windows of the release 1.0 draws (run 027). Only
+  windows with standard cells are drawn, so the windows over the macros
+  alone were never checked. Markers in the kit's stock classes are not
+  judged.
 - 18,924 markers of V7.M8 on the grid's V7 cuts stay in the release run's
   draw. The kit's V7 cut (0.032 um) is narrower than M8's least width
   (0.040 um), so no M7 to M8 via can meet the rule.
@@ -82,14 +73,15 @@ change and the frozen check holds. The figures of release 1.2 are in run 025.
   constant, so a full layout from it would again leave one enable on the
   port net; release 1.2 mends the released layout by ECO, and the plan's scan
   section gives the flow fix for the next full layout.
-- The sign-off's rtl check rests 15 of its 90,525 compare points
+- The sign-off's rtl check rests 15 of its 90,447 to 90,525 compare points
   (`u_reader.a_base`) on 64 random runs of 20,000 cycles rather than a proof
-  (runs 015 to 024). The project's own equivalence run of the placed netlist
+  (runs 015 to 026). The project's own equivalence run of the placed netlist
   proves what that register drives, with the registers free, but not its next
   state alone (run 020).
 - The register count of the rtl check varies between sign-off runs on the
-  same inputs (28,829 of 28,844 in most runs, 28,803 of 28,818 in run 017);
-  every run passed, and the cause was not looked into.
+  same inputs (28,829 of 28,844 in runs 015, 019, 021 and 022, 28,803 of
+  28,818 in runs 017, 025 and 026); every run passed, and the cause was not
+  looked into.
 - The memories have typical-only timing views and no layout; memory paths,
   memory power and the drop are estimates.
 - The drop rests on the assumed bump array, a requirement on the chip stated
@@ -149,8 +141,9 @@ only in a run without the release bars (`SIGNOFF_BARS=`), and `SIGNOFF_JOBS`
 (8) sets the sign-off's jobs. `make signoff-1.1` does the same for release 1.1
 with `signoff/cme_eco.toml`, and `make signoff-1.0` for release 1.0 with
 `signoff/cme.toml`, without the release bars unless `SIGNOFF_ARGS` gives
-them. All run outside CI. The release run of 1.1 (run 022)
-took 121 minutes from an empty build folder.
+them. All run outside CI. The release run of 1.2 (run 026) took 159
+minutes from an empty build folder, with design rule draws running beside
+it.
 
 Other targets: `make place` and `make final` (the flow through placement and
 to the GDS), `make grid-eco` and `make scan-en-eco` (the ECO databases in
