@@ -1,7 +1,13 @@
+// The merge fan-in comes from the design description's define CME_RUNS
+// (6 for cme, 8 for cme8); without it the block is the six-run cme.
+`ifndef CME_RUNS
+`define CME_RUNS 6
+`endif
+
 module cme
   import cme_pkg::*;
 #(
-  parameter int RUNS = 6
+  parameter int RUNS = `CME_RUNS
 ) (
   input  logic core_clk,
   input  logic core_rst_n,

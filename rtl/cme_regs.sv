@@ -46,7 +46,9 @@ module cme_regs #(
   input  logic [6:0] score_count
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h434D4501;
+  // "CME", the fan-in above six (0 for six runs, 2 for eight) and the register
+  // map version 1
+  localparam logic [31:0] ID_VALUE = {24'h434D45, 4'(RUNS - 6), 4'h1};
   localparam int COUNTERS = 11;
   localparam int ORDER_BITS = $clog2(RUNS + 1);
 

@@ -22,18 +22,19 @@ def main():
     folder = Path(arguments.out).resolve()
     folder.mkdir(parents=True, exist_ok=True)
 
+    files = [f"+define+CME_RUNS={arguments.runs}"]
     if arguments.netlist:
-        files = [cell_models(arguments.cells, folder)]
+        files += [cell_models(arguments.cells, folder)]
         files += [REPOSITORY / model for model in MEMORY_MODELS]
         files += [Path(arguments.netlist).resolve(), "+define+CME_NETLIST"]
         options = arguments.netlist_options
     else:
         design = json.loads((REPOSITORY / "design.json").read_text())
         sources = Path(arguments.sources).resolve()
-        files = [sources / name for name in design["files"]]
+        files += [sources / name for name in design["files"]]
         files += sorted((REPOSITORY / "tb/models").glob("*.sv"))
         options = ""
-    files += [f"+define+CME_RUNS={arguments.runs}", REPOSITORY / "tests/reset_sim_tb.sv"]
+    files += [REPOSITORY / "tests/reset_sim_tb.sv"]
 
     code, log = simulate(arguments.simulator, files, "reset_sim_tb", folder, arguments.seed, "reset_sim.log", options)
     lines = log.read_text().splitlines()

@@ -57,11 +57,7 @@ module reset_sim_tb;
 
   always #0.5 core_clk = ~core_clk;
 
-`ifdef CME_NETLIST
   cme dut (.*);
-`else
-  cme #(.RUNS(`CME_RUNS)) dut (.*);
-`endif
 
   // unknown outputs, sampled mid-cycle
   int cycle = 0;
