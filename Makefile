@@ -2,24 +2,47 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# CONFIG names the configuration: cme (six runs, the released block) or cme8
+# (eight runs), each with its design description, sign-off configuration and
+# build folder
 TOP = cme
-RUNS ?= 6
+CONFIG ?= cme
+ifeq ($(CONFIG),cme)
+DESIGN = design.json
+CONFIG_BUILD = build/flow
+UNIT_BUILD = build/units
+SIGNOFF_PREFIX = build/signoff/
+FROZEN_OUTLINE =
+else ifeq ($(CONFIG),cme8)
+DESIGN = designs/$(CONFIG).json
+CONFIG_BUILD = build/$(CONFIG)/flow
+UNIT_BUILD = build/$(CONFIG)/units
+SIGNOFF_PREFIX = build/signoff/$(CONFIG)-
+FROZEN_OUTLINE = 299.808 299.970
+else
+$(error CONFIG is cme or cme8, not $(CONFIG))
+endif
+# a sub-make inherits the exported folder, so only the command line overrides it
+ifneq ($(origin FLOW_BUILD),command line)
+FLOW_BUILD = $(CONFIG_BUILD)
+endif
+SIGNOFF_TOML = signoff/$(CONFIG).toml
+RUNS := $(shell python3 -c 'import json; print((json.load(open("$(DESIGN)")).get("defines") or {}).get("CME_RUNS", 6))')
 THREADS = 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_BUILD ?= build/flow
 STAMPS = $(FLOW_BUILD)/stamps
 LOGS = $(FLOW_BUILD)/logs
 
-export FLOW_BUILD PLATFORM_DIR RUNS
+export FLOW_BUILD PLATFORM_DIR RUNS CONFIG FROZEN_OUTLINE
 
 include tools/tools.mk
 include eco/eco.mk
 
 # design sources
 ifndef RTL_FILES
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["inc"]))')
 endif
 FUNC_SDC = constraints/cme_func.sdc
 SHIFT_SDC = constraints/cme_shift.sdc
@@ -42,10 +65,12 @@ STAGE_BEFORE_6_cts = $(FLOW_BUILD)/5_place.odb
 STAGE_BEFORE_7_route = $(FLOW_BUILD)/6_cts.odb
 STAGE_BEFORE_7_eco = $(FLOW_BUILD)/7_route.odb
 STAGE_BEFORE_8_final = $(FLOW_BUILD)/7_eco.odb
+STAGE_INPUTS_5_place = scripts/check_port_buffers.tcl
+STAGE_INPUTS_6_cts = scripts/check_port_buffers.tcl
 STAGE_INPUTS_8_final = flow/merge_gds.py
 FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl flow/idle_power.tcl flow/handoff.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: all synth unit-size floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
+.PHONY: ci-config all synth unit-size floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
 .PHONY: scan-sim reset-sim reset-sim-place idle-power handoff check-handoff drc-draws drc-markers signoff-1.0 signoff-1.1 scan-en-timing
 
@@ -62,7 +87,6 @@ eco: $(FLOW_BUILD)/7_eco.odb
 final: $(FLOW_BUILD)/8_final.odb
 
 # cells, flip-flops and area by unit, from a synthesis that keeps every module
-UNIT_BUILD = build/units
 UNIT_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 unit-size:
 	@mkdir -p $(UNIT_BUILD)
@@ -102,7 +126,7 @@ $(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth
 # layout stages, each from the one before
 define layout_stage
 $(STAMPS)/$(1): $(STAGE_BEFORE_$(1)) FORCE
-	$$(call stamp,$(STAGE_BEFORE_$(1)) $(STAGE_SCRIPT_$(1)) $$(FLOW_SHARED) $(FUNC_SDC) tools/tools.mk $$(wildcard $$(PNR_HOOKS)/$(1).tcl) $(STAGE_INPUTS_$(1)),$(RUNS))
+	$$(call stamp,$(STAGE_BEFORE_$(1)) $(STAGE_SCRIPT_$(1)) $$(FLOW_SHARED) $(FUNC_SDC) tools/tools.mk $$(wildcard $$(PNR_HOOKS)/$(1).tcl) $(STAGE_INPUTS_$(1)) $$(wildcard flow/$(CONFIG)/$(1).tcl),$(CONFIG) $(RUNS) $(FROZEN_OUTLINE))
 
 $(FLOW_BUILD)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
@@ -245,7 +269,7 @@ scan-en-timing: $(FINAL).odb
 # checks of a placed stage before routing
 PLACED_STAGE ?= 5_place
 early: $(FLOW_BUILD)/$(PLACED_STAGE).def
-	signoff run signoff/cme.toml --early $< --out build/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_TOML) --early $< --out $(SIGNOFF_PREFIX)early -j $(THREADS)
 
 check-floorplan: $(FLOW_BUILD)/2_floorplan.def $(FINAL_BUILD)/$(PLACED_STAGE).def
 	python3 scripts/check_floorplan.py $^
@@ -283,6 +307,7 @@ drc-markers:
 OWN_CHECKS = clock-report idle-power check-floorplan scan-sim reset-sim reset-sim-place handoff check-handoff
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
+ifeq ($(CONFIG),cme)
 signoff: $(SCAN_BUILD)/10_scan_en.odb
 signoff: SIGNOFF_CONFIG = signoff/cme_scan.toml
 signoff: SIGNOFF_NAME = cme_scan
@@ -310,6 +335,22 @@ signoff-1.0: SIGNOFF_STAGE = 8_final
 signoff-1.0: SIGNOFF_BASELINE =
 signoff-1.0: SIGNOFF_CHANGED =
 signoff-1.0: SIGNOFF_EXTRA_SDC = constraints/cme_shift_case.sdc
+else
+# cme8 has no release yet: its whole sign-off runs on the flow's final
+# layout, and its own checks leave out the hand-off views. Its netlist is a
+# third larger, so the sign-off runs 4 jobs to stay within memory.
+OWN_CHECKS = clock-report idle-power check-floorplan scan-sim reset-sim reset-sim-place
+SIGNOFF_JOBS = 4
+signoff: $(FLOW_BUILD)/8_final.odb
+signoff: SIGNOFF_CONFIG = $(SIGNOFF_TOML)
+signoff: SIGNOFF_NAME = $(CONFIG)
+signoff: SIGNOFF_BARS =
+signoff: SIGNOFF_BUILD = $(FLOW_BUILD)
+signoff: SIGNOFF_STAGE = 8_final
+signoff: SIGNOFF_BASELINE =
+signoff: SIGNOFF_CHANGED =
+signoff: SIGNOFF_EXTRA_SDC =
+endif
 signoff signoff-1.1 signoff-1.0:
 	@mkdir -p build/signoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) \
@@ -327,9 +368,21 @@ signoff signoff-1.1 signoff-1.0:
 	if [ $$status -ne 0 ] || [ -n "$$failed" ]; then echo "make $@: FAIL"; exit 1; fi; \
 	echo "make $@: PASS"
 
-# the checks of every landing; the whole sign-off is make signoff, outside CI
+# The checks of every landing, both configurations side by side; the whole
+# sign-off is make signoff, outside CI. Mutants and coverage run once, on cme,
+# since both configurations build the same RTL.
+FUNCTION_CHECKS_cme = lock,design,bench,mutants,coverage
+FUNCTION_CHECKS_cme8 = lock,design,bench
+FUNCTION_JOBS_cme = 8
+FUNCTION_JOBS_cme8 = 3
 ci:
-	signoff run signoff/cme.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j 8
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-cme ci-cme8
+
+ci-%:
+	$(MAKE) --no-print-directory ci-config CONFIG=$*
+
+ci-config:
+	signoff run $(SIGNOFF_TOML) --only $(FUNCTION_CHECKS_$(CONFIG)) --out $(SIGNOFF_PREFIX)function -j $(FUNCTION_JOBS_$(CONFIG))
 	$(MAKE) place
 	$(MAKE) eq-place
 	$(MAKE) early check-floorplan scan-sim PLACED_STAGE=5_place SIM_STAGE=5_place

@@ -51,8 +51,9 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set inside [expr {$arrival + [dict get $internal_delay $master]}]
     lappend memory_lines [format "%-48s %7.1f %7.1f" $name $arrival $inside]
     set arrival $inside
-  } else {
-    set core_insertion [expr {max($core_insertion, $arrival)}]
+  } elseif {$arrival > $core_insertion} {
+    set core_insertion $arrival
+    set latest_flop $name
   }
   if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
     set earliest [list $name $arrival]
@@ -79,6 +80,84 @@ if {![regexp -line {^\s*([0-9.]+)\s+\1\s+\^ core_clk \(in\)$} $path_report -> dr
 }
 set core_insertion_pin [expr {$core_insertion - $drive_delay}]
 set reg_insertion_pin [expr {$reg_insertion - $drive_delay}]
+
+# Segments of the latest register's path from the pin: the trunk up to the
+# first cell that drives more than one clock cell, the distribution up to the
+# register's clock gate, and the gate with its leaf buffers.
+proc clock_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc clock_cells_driven {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set path_cells {}
+set segment_lines {}
+set latest_pin [get_pins $latest_flop]
+set latest_cell [get_cells -of_objects $latest_pin]
+set inst [$block findInst [get_full_name $latest_cell]]
+if {$inst ne "NULL"} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set path_cells [linsert $path_cells 0 [list $driver $net]]
+    set input [clock_input $driver]
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+set trunk_end ""
+set gate_cell ""
+foreach entry $path_cells {
+  lassign $entry cell net
+  if {$trunk_end eq "" && [clock_cells_driven $net] > 1} {
+    set trunk_end $cell
+  }
+  if {[string match ICG* [[$cell getMaster] getName]]} {
+    set gate_cell $cell
+  }
+}
+set latest_arrival $core_insertion
+if {$trunk_end ne "" && $gate_cell ne ""} {
+  set trunk_arrival [get_property [get_pins [$trunk_end getName]/[[[clock_input $trunk_end] getMTerm] getName]] arrival_max_rise]
+  set gate_arrival [get_property [get_pins [$gate_cell getName]/CLK] arrival_max_rise]
+  set box [$trunk_end getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set from_centre [expr {(abs(([$box xMin] + [$box xMax] - [$die xMin] - [$die xMax]) / 2.0) \
+    + abs(([$box yMin] + [$box yMax] - [$die yMin] - [$die yMax]) / 2.0)) / $dbu}]
+  lappend segment_lines [format "driving cell (BUFx2)    %6.1f ps" $drive_delay]
+  lappend segment_lines [format "trunk                   %6.1f ps  pin to %s (%s), %.1f um from the die centre" \
+    [expr {$trunk_arrival - $drive_delay}] [$trunk_end getName] [[$trunk_end getMaster] getName] $from_centre]
+  lappend segment_lines [format "distribution            %6.1f ps  to %s/CLK" [expr {$gate_arrival - $trunk_arrival}] [$gate_cell getName]]
+  lappend segment_lines [format "gate and leaf           %6.1f ps  to %s" [expr {$latest_arrival - $gate_arrival}] $latest_flop]
+  lappend segment_lines [format "cells on the path       %6d" [llength $path_cells]]
+} else {
+  lappend segment_lines "segments: the latest sink's clock path has no branching cell or no clock gate"
+}
 
 # A flop is gated when the way back from its clock pin through buffers and
 # inverters meets a clock gate before the port.
@@ -148,6 +227,10 @@ foreach line $figures {
 puts $report [format "\nearliest core_clk sink  %-48s %7.1f" {*}$earliest]
 puts $report [format "latest core_clk sink    %-48s %7.1f" {*}$latest]
 puts $report [format "flops %d, behind a clock gate %d" $flops $gated_flops]
+puts $report "\nsegments of the latest sink's clock path, late derate included"
+foreach line $segment_lines {
+  puts $report $line
+}
 puts $report "\nmemory clock pins: arrival at the pin, and inside with the internal delay"
 foreach line $memory_lines {
   puts $report $line

@@ -54,6 +54,12 @@ set tree_options [list -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_cells \
 if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/6_cts.tcl]} {
   source $::env(PNR_HOOKS)/6_cts.tcl
 }
+
+# the configuration's own tree settings, where it has them
+set config_script $flow_dir/$::env(CONFIG)/6_cts.tcl
+if {[file exists $config_script]} {
+  source $config_script
+}
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options
 
@@ -192,6 +198,12 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 global_connect
+
+# core_clk drives the trunk's first buffer alone
+if {$::env(CONFIG) ne "cme"} {
+  set ::env(PORT_CHECK_CLOCKS) 1
+  source $flow_dir/../scripts/check_port_buffers.tcl
+}
 
 write_db $build/6_cts.odb
 write_def $build/6_cts.def

@@ -114,6 +114,11 @@ foreach {count pitch height} [list [llength $column_middle] $wide_pitch $wide_he
 # height from the tallest column, width from the area
 set core_height [snap_up [expr {max($tallest, sqrt($core_area))}] $row_height]
 set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+
+# an outline frozen from an earlier netlist replaces the derived one
+if {[info exists ::env(FROZEN_OUTLINE)] && $::env(FROZEN_OUTLINE) ne ""} {
+  lassign $::env(FROZEN_OUTLINE) core_width core_height
+}
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
 if {$aspect > 1.3} {
   utl::error FLW 12 [format "core %.2f x %.2f um has aspect %.2f" $core_width $core_height $aspect]

@@ -4,8 +4,17 @@ source [file dirname [info script]]/common.tcl
 # slow corner, with the derates and uncertainty of the constraints
 estimate_parasitics -placement
 
-# every port gets its own buffer beside the pin
+# Every port gets its own buffer beside the pin. The buffering passes over an
+# input held constant, so cme8 lifts the scan_en case value for it; release
+# 1.0 of cme was built without that and keeps its flow.
+set lift_scan_case [expr {$::env(CONFIG) ne "cme"}]
+if {$lift_scan_case} {
+  unset_case_analysis [get_ports scan_en]
+}
 buffer_ports -inputs -outputs
+if {$lift_scan_case} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_design_all
 detailed_placement
 estimate_parasitics -placement
@@ -14,6 +23,11 @@ detailed_placement
 optimize_mirroring
 check_placement
 global_connect
+
+# each input port net drives its buffer alone
+if {$lift_scan_case} {
+  source $flow_dir/../scripts/check_port_buffers.tcl
+}
 
 write_db $build/5_place.odb
 write_def $build/5_place.def

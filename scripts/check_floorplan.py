@@ -9,7 +9,7 @@ import sys
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 0.5
 MAX_ASPECT = 1.3
-FROZEN_OUTLINE_UM = (270.216, 270.270)
+FROZEN_OUTLINE_UM = {6: (270.216, 270.270), 8: (299.808, 299.970)}
 HALO_UM = 2.0
 SCAN_CHAINS = 16
 TOP_SIGNAL_LAYER = 7
@@ -139,16 +139,19 @@ def check_utilization(checks, design, masters):
                   "%.1f x %.1f um, %.3f, at most %.1f" % (ux - lx, uy - ly, aspect, MAX_ASPECT))
 
 
-def check_outline(checks, designs):
+def check_outline(checks, designs, runs):
+    frozen = FROZEN_OUTLINE_UM.get(runs)
     sizes = []
     for design in designs:
         units = design["units"]
         lx, ly, ux, uy = (value / units for value in design["die"])
         sizes.append((ux - lx, uy - ly))
-    passed = all(abs(width - FROZEN_OUTLINE_UM[0]) < 0.0005 and abs(height - FROZEN_OUTLINE_UM[1]) < 0.0005
-                 for width, height in sizes)
     found = ", ".join("%.3f x %.3f um" % size for size in sizes)
-    checks.report("outline", passed, "%s, frozen at %.3f x %.3f um" % ((found,) + FROZEN_OUTLINE_UM))
+    if frozen is None:
+        checks.report("outline", False, "%s, no frozen outline for RUNS = %d" % (found, runs))
+        return
+    passed = all(abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005 for width, height in sizes)
+    checks.report("outline", passed, "%s, frozen at %.3f x %.3f um" % ((found,) + frozen))
 
 
 def macro_roles(names, runs):
@@ -348,7 +351,7 @@ def main():
     floorplan = read_def(args.floorplan)
     check_utilization(checks, floorplan, masters)
     design = read_def(args.placed) if args.placed else floorplan
-    check_outline(checks, [floorplan, design])
+    check_outline(checks, [floorplan, design], args.runs)
     check_macros(checks, design, masters, args.runs)
     check_pins(checks, design)
     check_layers(checks, design, flow_dir)

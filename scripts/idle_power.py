@@ -20,15 +20,22 @@ class StepFailed(Exception):
     pass
 
 
+DESCRIPTION = REPOSITORY / "design.json"
+
+
+def defines(entry):
+    return [f"+define+{name}={value}" for name, value in (entry.get("defines") or {}).items()]
+
+
 def bench_files():
-    bench = json.loads((REPOSITORY / "design.json").read_text())["bench"]
-    files = [f"+incdir+{REPOSITORY / folder}" for folder in bench["inc"]]
+    bench = json.loads(DESCRIPTION.read_text())["bench"]
+    files = defines(bench) + [f"+incdir+{REPOSITORY / folder}" for folder in bench["inc"]]
     return files + [REPOSITORY / name for name in bench["files"]]
 
 
 def rtl_files():
-    design = json.loads((REPOSITORY / "design.json").read_text())
-    files = [REPOSITORY / name for name in design["files"]]
+    design = json.loads(DESCRIPTION.read_text())
+    files = defines(design) + [REPOSITORY / name for name in design["files"]]
     return files + sorted((REPOSITORY / "tb/models").glob("*.sv"))
 
 
@@ -174,6 +181,7 @@ def cell_power(arguments, activity, name, folder):
 
 
 def main():
+    global DESCRIPTION
     parser = argparse.ArgumentParser(description="standard-cell power of the idle run against the sustained workload")
     parser.add_argument("--design", required=True, help="routed database")
     parser.add_argument("--netlist", required=True, help="its netlist")
@@ -190,7 +198,9 @@ def main():
     parser.add_argument("--limit", type=float, default=15.0, help="idle power in percent of full load")
     parser.add_argument("--min-annotated", type=float, default=95.0, help="percent of pins with activity")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--description", default=str(DESCRIPTION), help="design description of the configuration")
     arguments = parser.parse_args()
+    DESCRIPTION = Path(arguments.description).resolve()
 
     folder = Path(arguments.out).resolve()
     folder.mkdir(parents=True, exist_ok=True)
