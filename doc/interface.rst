@@ -8,6 +8,11 @@ two inside the block. A transfer on a valid/ready port happens at a clock edge
 at which both valid and ready are high. Every output is driven by a register,
 and every input is registered before it is used.
 
+Two blocks are built from the same RTL. They differ only in the merge fan-in
+``RUNS``, the most runs that one merge job can take, which is 6 in ``cme`` and
+8 in ``cme8``. Everything in this document holds for both blocks. Where a
+range follows from the fan-in, it is given in terms of ``RUNS``.
+
 Records, blocks and fences
 --------------------------
 
@@ -112,8 +117,8 @@ ignored. Bits not listed are reserved, sent as zero and ignored.
 ============== ==== ==========================================================
 beat           kind fields
 ============== ==== ==========================================================
-merge header   1    123:120 run count (1 to 6), 119:112 job tag, 104 bottom
-                    level
+merge header   1    123:120 run count (1 to ``RUNS``), 119:112 job tag, 104
+                    bottom level
 run address    2    122:120 run index, 112:104 block count (1 to 256),
                     95:48 fence table address, 47:0 first block address
 run last key   3    122:120 run index, 63:0 last-key prefix of the run
@@ -140,8 +145,11 @@ Malformed beats
 * Between jobs, a beat whose kind is not a header (1 or 4) is discarded and
   counted in ``MALFORMED_BEATS``. It produces no descriptor. Beats left over
   from a job that a reset cut are discarded this way.
-* A merge header with run count 0 or above 6, or a score header with candidate
-  count 0 or above 64 or next-level count above 64, is malformed.
+* A merge header with run count 0 or above ``RUNS`` is malformed. In ``cme``
+  that is a run count of 0 or 7 to 15, and in ``cme8`` a run count of 0 or 9
+  to 15.
+* A score header with candidate count 0 or above 64 or next-level count above
+  64 is malformed.
 * Inside a merge job, a beat with the wrong kind, the wrong run index, or a
   block count of 0 or above 256 is malformed.
 
@@ -166,14 +174,16 @@ bits    field
 47:0    byte address of the first beat, bits 4:0 zero
 ======= ======================================================================
 
-=========== ===================================================================
-stream      use
-=========== ===================================================================
-0 to 5      record blocks of run 0 to 5
-8 to 13     fence table of run 0 to 5
-16          candidate key table (this level)
-17          next-level key table
-=========== ===================================================================
+=========== =========== =========== ==========================================
+stream      ``cme``     ``cme8``    use
+=========== =========== =========== ==========================================
+``r``       0 to 5      0 to 7      record blocks of run ``r``
+``8 + r``   8 to 13     8 to 15     fence table of run ``r``
+16          16          16          candidate key table (this level)
+17          17          17          next-level key table
+=========== =========== =========== ==========================================
+
+Any other stream is unused, for example streams 6, 7, 14 and 15 in ``cme``.
 
 Block ``j`` of run ``r`` lies at the run's first block address plus
 ``4096 * j`` and is fetched as 16 requests of 8 beats. Fence entry ``i`` lies
@@ -206,7 +216,7 @@ A return beat is accepted when ``rd_ret_valid`` and ``rd_ret_ready`` are high.
 An accepted beat is discarded, and counted, when:
 
 * its epoch differs from the current epoch (``STALE_BEATS``, ``EVENTS.STALE``);
-* its stream has no beat outstanding, or is not a stream of the table above
+* its stream has no beat outstanding, or is unused in the block
   (``EXCESS_BEATS``, ``EVENTS.EXCESS``).
 
 A beat with an old epoch counts only as stale. After a power-up reset the
@@ -327,7 +337,9 @@ register changes nothing.
 ======= =================== ====== ============ ==================================
 offset  name                access reset        contents
 ======= =================== ====== ============ ==================================
-0x000   ``ID``              RO     0x434D4501   block identifier and version
+0x000   ``ID``              RO     see below    31:8 0x434D45 ("CME"); 7:4
+                                                fan-in above six (``RUNS - 6``);
+                                                3:0 register map version (1)
 0x004   ``CTRL``            RW     0x00000001   0 ``JOB_ENABLE``; 1 ``COUNTER_CLEAR``
                                                 (write 1 clears every counter,
                                                 reads 0)
@@ -354,6 +366,9 @@ offset  name                access reset        contents
 0x040   ``SCORE``           RO     0x00000000   31 valid; 14:8 count; 5:0 index
                                                 of the last score job
 ======= =================== ====== ============ ==================================
+
+``ID`` reads 0x434D4501 in ``cme`` and 0x434D4521 in ``cme8``, and firmware
+tells the two blocks apart by it.
 
 Counters are 32 bits and wrap. A counter is the engine's state: it is cleared
 by a core reset and by ``CTRL.COUNTER_CLEAR``, and not by a register reset

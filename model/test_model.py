@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import sys
 import traceback
 
@@ -8,6 +9,9 @@ from gen_cases import Image
 LIVE = 0x01
 TOMBSTONE = 0x00
 
+# merge fan-in of the block under test, set by --runs
+RUNS = cme.RUNS
+
 
 def record(prefix, low=0, sequence=1, kind=LIVE, pointer=0):
     return cme.make_record((prefix << 64) | low, pointer, sequence, kind)
@@ -16,7 +20,7 @@ def record(prefix, low=0, sequence=1, kind=LIVE, pointer=0):
 def merge(runs, bottom=False, tag=0x10):
     image = Image()
     layout = [image.add_run(blocks) for blocks in runs]
-    return cme.run(cme.merge_job(tag, layout, bottom), dict(image.words))
+    return cme.run(cme.merge_job(tag, layout, bottom), dict(image.words), RUNS)
 
 
 def records_out(engine):
@@ -101,6 +105,32 @@ def test_single_run_passes_every_block():
     assert engine.counters["BLOCKS_FETCHED"] == 0
 
 
+def test_every_run_of_the_widest_job():
+    # equal records in every run, and one block of the last run apart from the rest
+    runs = [[[record(5, sequence=7, pointer=index)]] for index in range(RUNS)]
+    runs[-1].append([record(90)])
+    engine = merge(runs)
+    assert records_out(engine) == [record(5, sequence=7, pointer=0)]
+    assert engine.counters["RECORDS_DROPPED"] == RUNS - 1
+    assert engine.descriptors() == [
+        (cme.REBUILT, 5),
+        (cme.PASSED, ((RUNS - 1) << 8) | 1),
+        (cme.JOB_END, (0x10 << 56) | 1),
+    ]
+
+
+def test_run_count_limit():
+    image = Image()
+    layout = [image.add_run([[record(index)]]) for index in range(RUNS + 1)]
+    widest = cme.merge_job(0x71, layout[:RUNS], bottom=True)
+    beyond = cme.merge_job(0x72, layout)
+    engine = cme.run(widest + beyond, dict(image.words), RUNS)
+    assert [job.malformed for job in engine.jobs] == [False, True]
+    assert engine.jobs[0].end_data == (0x71 << 56) | RUNS
+    # the malformed header's run beats are then discarded one by one
+    assert engine.counters["MALFORMED_BEATS"] == 1 + 2 * (RUNS + 1)
+
+
 def test_score_lowest_count_lowest_index():
     image = Image()
     candidates = image.add_table([(10, 20), (30, 40), (50, 60), (71, 80)])
@@ -144,6 +174,11 @@ def test_malformed_beats_and_jobs():
 
 
 def main():
+    global RUNS
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--runs", default=cme.RUNS, type=int, choices=(6, 8))
+    RUNS = parser.parse_args().runs
+
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
     for test in tests:
@@ -153,7 +188,7 @@ def main():
             failed += 1
             print(f"FAIL {test.__name__}")
             traceback.print_exc()
-    print(f"{len(tests) - failed} passed, {failed} failed")
+    print(f"{len(tests) - failed} passed, {failed} failed at {RUNS} runs")
     return 1 if failed else 0
 
 

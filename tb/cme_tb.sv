@@ -1,8 +1,12 @@
 `timescale 1ns/1ps
 
+`ifndef CME_RUNS
+`define CME_RUNS 6
+`endif
+
 module cme_tb;
 
-  localparam int MAX_RUNS = 6;
+  localparam int MAX_RUNS = `CME_RUNS;
   localparam int MEM_WORDS = 65536;
   localparam int DRAIN = 1024;
 
@@ -26,6 +30,8 @@ module cme_tb;
   localparam logic [11:0] REG_MALFORMED_BEATS = 12'h034;
   localparam logic [11:0] REG_ORDER_ERRORS = 12'h038;
   localparam logic [11:0] REG_SCORE = 12'h040;
+
+  localparam logic [31:0] ID_VALUE = {24'h434D45, 4'(MAX_RUNS - 6), 4'h1};
 
   localparam logic [4:0] EV_DONE = 5'b00001;
   localparam logic [4:0] EV_MALFORMED = 5'b00010;
@@ -865,6 +871,12 @@ module cme_tb;
     sec_count[7] = c7;
   endfunction
 
+  function automatic void set_run_counts(int runs, int count, int last_count);
+    for (int r = 0; r < 8; r++) begin
+      sec_count[r] = (r < runs - 1) ? count : (r == runs - 1) ? last_count : 0;
+    end
+  endfunction
+
   function automatic void begin_build(int runs, bit bottom);
     logic [31:0] value;
     g_runs = runs;
@@ -1041,7 +1053,7 @@ module cme_tb;
       run = (i < runs) ? i : tpick(runs);
       run_recs[run].push_back(rec);
     end
-    place_runs(8'h3F, 10, 0);
+    place_runs(8'hFF, 10, 0);
   endfunction
 
   // each cluster puts records that differ only in one or two random nibbles
@@ -1096,7 +1108,7 @@ module cme_tb;
       order[4 * low +: 4] = nibble[3];
       run_recs[second].push_back({order[191:64], trand64(), ~order[63:0]});
     end
-    place_runs(8'h3F, 0, 0);
+    place_runs(8'hFF, 0, 0);
   endfunction
 
   // one run spans the job and every other run sits on an island inside it
@@ -1121,7 +1133,7 @@ module cme_tb;
       sec_count[s] = (s == long_run) ? 300 : 0;
     end
     make_section(10, 0, 0, 0, 0);
-    place_runs(8'h3F, short_pct, 0);
+    place_runs(8'hFF, short_pct, 0);
   endfunction
 
   // one run holds the last keys, so its buffer fills while the others merge
@@ -1135,7 +1147,7 @@ module cme_tb;
       sec_count[s] = (s == late_run) ? 1200 : 0;
     end
     make_section(30, 0, 10, 10, 0);
-    place_runs(8'h3F, 0, 0);
+    place_runs(8'hFF, 0, 0);
   endfunction
 
   // every other run is one island of full blocks in a gap between two blocks of the long run
@@ -1157,7 +1169,7 @@ module cme_tb;
       end
       make_section(10, 0, 0, 0, 0);
     end
-    place_runs(8'h3F, 0, 0);
+    place_runs(8'hFF, 0, 0);
   endfunction
 
   // one run of the most blocks a job allows, one record and pads in each

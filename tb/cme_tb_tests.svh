@@ -189,7 +189,7 @@
     logic [31:0] data;
     logic [31:0] stale;
     logic [31:0] excess;
-    expect_register(REG_ID, 32'h434D4501);
+    expect_register(REG_ID, ID_VALUE);
     expect_register(REG_CTRL, {31'd0, ctrl_enable});
     expect_register(REG_STATUS, {16'd0, last_tag, 7'd0, in_flight}, tag_known ? 32'hFFFFFFFF : 32'hFFFF00FF);
     expect_register(REG_EVENTS, {27'd0, ev_exp}, ~{27'd0, ev_dc});
@@ -439,9 +439,9 @@
     // balanced job of every run, the last run ends in blocks that pass
     alloc_restart(20000);
     start_build(MAX_RUNS, 0);
-    set_counts(512, 512, 512, 512, 512, 512, 0, 0);
+    set_run_counts(MAX_RUNS, 512, 512);
     gen_section(25, 0, 0, 0, 0);
-    set_counts(0, 0, 0, 0, 0, 256, 0, 0);
+    set_run_counts(MAX_RUNS, 0, 256);
     gen_section(25, 0, 0, 0, 0);
     gen_place(8'hFF, 0, 0);
     send_merge(0);
@@ -723,7 +723,7 @@
   task automatic test_cases();
     string dir;
     if (!$value$plusargs("cases=%s", dir)) begin
-      dir = "tests/cases";
+      dir = (MAX_RUNS > 6) ? $sformatf("tests/cases/runs%0d", MAX_RUNS) : "tests/cases";
     end
     power_up();
     run_case({dir, "/merge_mixed"});
@@ -882,6 +882,22 @@
     send_merge(0);
     wait_quiet();
     set_defaults();
+
+    // old epochs and beats past the last request on the streams of runs 6 and 7
+    if (MAX_RUNS > 6) begin
+      alloc_restart(20000);
+      build_random_merge(MAX_RUNS, 1, 1200, 10, 0, 10);
+      extra_after_last[MAX_RUNS - 1] = 2;
+      extra_after_last[8 + MAX_RUNS - 1] = 1;
+      send_merge(0);
+      wait_first_request();
+      for (int i = 0; i < 8; i++) begin
+        tick(tpick(20));
+        inject_beat(3'(epoch_lo + 1 + tpick(7)), 5'((i % 2 == 0 ? 6 : 14) + tpick(2)));
+      end
+      wait_quiet();
+      set_defaults();
+    end
     finish_test();
   endtask
 
@@ -905,8 +921,8 @@
     // malformed headers
     sub_beats.push_back(beat_merge_header(0, 8'(trand()), 0));
     sub_beats.push_back(beat_merge_header(MAX_RUNS + 1, 8'(trand()), 1));
-    sub_beats.push_back(beat_merge_header(8, 8'(trand()), 0));
-    sub_beats.push_back(beat_merge_header(9, 8'(trand()), 1));
+    sub_beats.push_back(beat_merge_header(MAX_RUNS + 2, 8'(trand()), 0));
+    sub_beats.push_back(beat_merge_header(MAX_RUNS + 3, 8'(trand()), 1));
     sub_beats.push_back(beat_merge_header(15, 8'(trand()), 0));
     sub_beats.push_back(beat_score_header(8'(trand()), 0, 3, 48'h1000, 48'h2000));
     sub_beats.push_back(beat_score_header(8'(trand()), 65, 3, 48'h1000, 48'h2000));
@@ -968,6 +984,43 @@
     send_merge(1);
     send_score(20, 20, 0, 1);
     wait_quiet();
+
+    // seven and eight runs, then a bad beat at each place of the last run
+    if (MAX_RUNS > 6) begin
+      build_random_merge(MAX_RUNS - 1, 1, 400, 10, 0, 10);
+      send_merge(0);
+      build_random_merge(MAX_RUNS, 0, 400, 10, 1, 10);
+      send_merge(1);
+      good.delete();
+      good.push_back(beat_merge_header(g_runs, g_tag, g_bottom));
+      for (int r = 0; r < g_runs; r++) begin
+        good.push_back(beat_run_address(r, g_blocks[r], g_fence_addr[r], g_block_addr[r]));
+        good.push_back(beat_run_last(r, g_last[r]));
+      end
+      for (int place = 2 * MAX_RUNS - 1; place <= 2 * MAX_RUNS; place++) begin
+        for (int fault = 0; fault < 3; fault++) begin
+          foreach (good[i]) begin
+            beat = good[i];
+            if (i == place) begin
+              case (fault)
+                0: beat[127:124] = (place % 2 == 1) ? 4'd3 : 4'd2;
+                1: beat[122:120] = beat[122:120] + 3'(1 + tpick(7));
+                default: begin
+                  if (place % 2 == 1) begin
+                    beat[112:104] = tchance(50) ? 9'd0 : 9'd257;
+                  end else begin
+                    beat[127:124] = tchance(50) ? 4'd1 : 4'd4;
+                  end
+                end
+              endcase
+            end
+            sub_beats.push_back(beat);
+          end
+          submit_beats();
+        end
+        wait_quiet();
+      end
+    end
     finish_test();
   endtask
 
@@ -983,9 +1036,9 @@
     req_ready_pct = 10;
     alloc_restart(30000);
     start_build(MAX_RUNS, 1);
-    set_counts(400, 400, 400, 400, 400, 700, 0, 0);
+    set_run_counts(MAX_RUNS, 400, 700);
     gen_section(30, 10, 10, 10, 20);
-    gen_place(8'h3F, 30, 0);
+    gen_place(8'hFF, 30, 0);
     send_merge(0);
     wait_quiet();
     for (int i = 0; i < 12; i++) begin
@@ -1271,7 +1324,7 @@
     power_up();
 
     // reset values and the map
-    reg_check(REG_ID, 32'h434D4501);
+    reg_check(REG_ID, ID_VALUE);
     reg_check(REG_CTRL, 32'h1);
     reg_check(REG_STATUS, 32'h0);
     reg_check(REG_EVENTS, 32'h0);
@@ -1291,7 +1344,7 @@
     reg_check(REG_EVENTS, 32'h0);
 
     // address bits 1:0 are ignored
-    reg_check(12'h003, 32'h434D4501);
+    reg_check(12'h003, ID_VALUE);
     reg_write(12'h006, 32'h0);
     reg_check(12'h005, 32'h0);
     reg_write(12'h005, 32'h1);
