@@ -55,6 +55,16 @@ def read_netlist(path):
             if match:
                 port_of_net[match.group(2).strip()] = match.group(1).strip()
             continue
+        # an output port that a cell drives itself, once the port is buffered
+        declared = re.match(r"output\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)$", statement)
+        if declared:
+            high, low, name = declared.groups()
+            if high is None:
+                port_of_net[name] = name
+            else:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    port_of_net[f"{name}[{bit}]"] = f"{name}[{bit}]"
+            continue
         match = instance_pattern.match(statement)
         if not match or match.group(1) in ("input", "output", "wire", "inout", "module"):
             continue
