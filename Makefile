@@ -227,7 +227,7 @@ reset-sim-place: $(SIM_BUILD)/$(SIM_STAGE).v
 idle-power: $(FINAL).odb
 	python3 scripts/idle_power.py --design $< --netlist $(FINAL).v --spef $(FINAL).spef \
 	    --cells $(CELL_MODELS) --simulator '$(SIM_BENCH)' --netlist-options='$(SIM_NETLIST)' \
-	    --activity-options='$(SIM_ACTIVITY)' --power-tool '$(PNR)' --out $(FINAL_BUILD)/power
+	    --activity-options='$(SIM_ACTIVITY)' --power-tool '$(PNR)' --description $(DESIGN) --out $(FINAL_BUILD)/power
 
 # views for chip integration, the timing models one corner a run
 HANDOFF = $(FINAL_BUILD)/handoff
