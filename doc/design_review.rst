@@ -10,7 +10,8 @@ floorplan. Every budget in the plan was recomputed. Only faults that were
 shown with a failing case are listed. The plan and the interface were then
 changed. A second reading of the revised plan against the requirements gave
 C1 to C4, each with its failing case; their tests were then run on the
-design.
+design. The plan's section on the eight-run block ``cme8`` was read the same
+way, which gave D1 to D4.
 
 Runs named ``test=...`` are runs of the top-level testbench, all of which
 pass on the RTL. Sign-off checks named here passed in the whole sign-off of
@@ -163,3 +164,42 @@ Findings
        on a seen return and turns the root enable on, which every engine gate
        takes since the root gate was folded into the leaf gates.
      - ``test=reset_core``
+   * - D1
+     - The insertion budget of the derivative ``cme8`` was 330 ps nominal,
+       counted from the pin. The limit is held from the clock source, through
+       the 25 ps BUFx2 driving cell, so a tree built to that budget reaches
+       371 ps.
+     - high
+     - The tree from the pin has (350 - 25) / 1.05 = 309 ps nominal: trunk
+       55 ps, distribution 100 ps, gate and leaf 150 ps. Each segment is
+       measured at the first tree.
+     - clock report of the first tree of ``cme8`` from the source and from
+       the pin, with the segment figures (run 030)
+   * - D2
+     - The placement check that every input port net drives one buffer or
+       inverter fails on ``core_clk``, because port buffering and repair skip
+       clock nets, so CI would fail on every landing.
+     - high
+     - The placement check covers non-clock inputs. ``core_clk`` is checked
+       after the clock tree, where it must drive the trunk's first buffer
+       alone.
+     - the placement check, seen to fail on the release 1.0 placement
+       database (``scan_en``) and to pass on ``cme8`` (run 029), and the
+       clock port check after the tree of ``cme8`` (run 030)
+   * - D3
+     - CI of ``cme`` alone takes 19 to 26 minutes, and a second configuration
+       with every check would double it.
+     - low
+     - Both configurations get lock, design, bench, placement, the early
+       sign-off, the floorplan and scan check and equivalence, side by side.
+       Mutants and coverage run once, on ``cme``.
+     - CI dry run of the first landing with both configurations (run 032)
+   * - D4
+     - ``cells`` in the limits of ``cme8`` is 228,000 and the size check
+       allows 1.5 times it, a bar of 342,000 synthesized cells.
+     - low
+     - The limits stay. ``cells`` is twice each level's estimate, as for
+       ``cme``, and the plan's size table holds the netlist to the estimate
+       of about 114,000 cells.
+     - trial synthesis of ``cme8`` with its size by unit against the estimate
+       (run 028)

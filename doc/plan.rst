@@ -610,3 +610,156 @@ the enable moves onto an existing net of the tree with the true polarity,
 chosen by a query of its distance and arrival at SS, TT and FF, and only the
 port net and that net are routed again. The port net then drives the tree's
 first inverter alone, and ``scan_en`` is timed in shift with no case value.
+
+Eight-run block ``cme8``
+------------------------
+
+``cme8`` is the same RTL at ``RUNS = 8``, the fan-in and the 22 memories that
+the requirements plan, as a second hard block for a controller that merges
+wider tiers. Its design description ``designs/cme8.json`` gives the define
+``CME_RUNS = 8`` to the RTL and to the testbench, so neither overrides a
+parameter and the RTL's default stays 6. Ports, clocks, modes, port budgets
+and constraints are those of ``cme``. Release 1.2 of ``cme`` stays the current
+release, and its databases must rebuild bit for bit from the same commit.
+
+Configurations in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make CONFIG=cme8`` builds the eight-run block in ``build/cme8/flow``, with
+its own sign-off configuration ``signoff/cme8.toml``; ``CONFIG=cme`` is the
+default. The stages are shared, and a stage that differs reads the
+configuration:
+
+==================================== ============================ ===============================
+setting                              ``cme``                      ``cme8``
+==================================== ============================ ===============================
+outline                              derived from the netlist     frozen at 299.808 x 299.970 um
+port buffering at placement          ``scan_en`` held at 0        ``scan_en`` case value lifted
+input port check after placement     not run                      every non-clock input
+``core_clk`` port check after tree   not run                      drives the trunk's first buffer
+tree settings of its own             none                         ``flow/cme8/`` (none yet)
+shift constraints                    with the ``scan_en`` case    without it
+                                     file (1.0 and 1.1)
+==================================== ============================ ===============================
+
+The ``cme`` column keeps the release 1.0 flow, so the port fix of the
+``scan_en`` section does not reach the released layouts, whose databases
+rebuild unchanged.
+
+Planned size
+~~~~~~~~~~~~
+
+The planned size of ``cme8`` is that of its first netlist (run 028), which
+``make unit-size CONFIG=cme8`` splits by unit:
+
+==================================== ============= ============= =============
+figure                               estimate      netlist       ``cme``
+==================================== ============= ============= =============
+cells                                about 114,000 115,354       89,285
+flip-flops                           36,700        36,811        28,785
+standard cells with scan (um2)       21,200        21,155        16,549
+macros                               22            22            18
+macro area (um2)                     27,403        27,403        22,887
+==================================== ============= ============= =============
+
+The estimate added two unpackers, one prefetch pair, one leaf and one upper
+node and the gate's and reader's share per run to the netlist of ``cme``. The
+netlist is within 1.2% of it, so the size stands as estimated. Synthesis gave
+115,910 cells in the flat netlist, and the sign-off's size check allows 1.5
+times the locked 228,000 cells.
+
+Outline
+~~~~~~~
+
+From the first scan-inserted netlist (run 029),
+(21,154.8 + 27,403.3) / 0.54 = 89,922 um2. The square root, 299.87 um, is
+above the 250.1 um of the tallest column, so the height is 299.970 um
+(1,111 rows of 0.27 um) and the width 299.808 um (5,552 sites of 0.054 um).
+The core and die are 299.808 x 299.970 um (89,933 um2, aspect 1.001, 54.0%
+utilization). This outline is frozen: the floorplan stage takes it as given
+for ``cme8``, and the floorplan check fails on any other die.
+
+Floorplan
+~~~~~~~~~
+
+The columns follow the data flow of ``cme`` at eight runs:
+
+======= ============================================== =========== ==============
+column  contents                                       orientation pins face
+======= ============================================== =========== ==============
+W       prefetch pairs 0 and 1 (runs 0 to 3),           MY          east, channel A
+        candidate key table at the bottom
+F       fence banks 0 to 3 and 4 to 7, two stacks back  R0 and MY   A and B
+        to back, flush with the top edge
+M       prefetch pairs 2 and 3 (runs 4 to 7),           R0          west, channel B
+        next-level key table at the bottom
+E       the four output macros                          R0          west, channel C
+======= ============================================== =========== ==============
+
+Columns W and M hold five macros on a 50.832 um pitch, 250.1 um. The fence
+stacks are 180.1 um tall and start at y = 119.856 um, and column E ends at
+y = 199.296 um. The three channels are
+(299.808 - 3 x 33.25 - 2 x 16.72) / 3 = 55.5 um wide. Halos, pins on tracks,
+the soft blockages at the channel mouths and the ports by edge are those of
+``cme``.
+
+Returns enter on the west edge and reach the pairs of column M, 177.7 um
+from it. The reader's two-entry return stage beside the west edge is the only
+register stage on that way, as in ``cme``. In the first routed layout
+(run 031) the worst path from that stage into a macro of column M has 113.0 ps
+of slack at SS, and from ``rd_ret_data`` into the stage 159.2 ps, so the
+distance needs no further stage at 1 GHz.
+
+Power grid
+~~~~~~~~~~
+
+The grid has the pitches of ``cme``. Across 299.808 um there are 14 M9 strap
+pairs, VDD at x = 7.2 + 21.6k um and VSS 3.2 um to its west. The assumed bump
+array of the sign-off configuration has the pitch of ``cme``'s or finer:
+
+======================= ==================================================
+columns                 every second strap pair, VDD at x = 28.8 + 43.2k um
+                        and VSS at x = 25.6 + 43.2k um (k = 0 to 6)
+rows                    the centres of six equal bands of the 299.970 um
+                        height, y = 24.998 + 49.995k um (k = 0 to 5)
+pitch                   43.2 um by 49.995 um for each rail
+points                  42 for each rail, one for every 2,141 um2 of die
+======================= ==================================================
+
+Five rows would stand 59.994 um apart, beyond the 54.054 um of ``cme``. The
+columns stand 8.5 um east of the die centre, because the strap pairs start
+at the west edge. If the drop passes 3%, the grid is strengthened, never the
+array made denser.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion limit of 350 ps is held from the clock source, through the
+BUFx2 driving cell that the limits put on ``core_clk`` (about 25 ps at SS).
+The tree from the pin therefore has (350 - 25) / 1.05 = 309 ps nominal. The
+budget is 55 ps for the trunk from the west edge pin to the die centre,
+100 ps for the distribution to the unit gates and 150 ps for a gate and its
+leaves, 305 ps nominal and 320 ps derated. The clock report gives each
+segment on the path to the latest register: the trunk ends at the first cell
+that drives more than one clock cell, and the distribution at that
+register's clock gate.
+
+The first tree, built with the settings of ``cme`` (run 030), misses the
+limit by 11 ps after routing. Its trunk and its gates meet their budgets, and
+the distribution takes 156.5 ps, because the tree builder delays every branch
+to the latest one, and the latest gates lie up to 300 um from the die
+centre. Copies of the large gates, which cut the levels behind a gate, and a
+non-default rule on every tree level were tried and gained 9 ps and 2 ps. The
+next tree needs a distribution made for the larger die.
+
+Scan and ``scan_en``
+~~~~~~~~~~~~~~~~~~~~
+
+Sixteen chains of about 2,300 flip-flops are stitched after the first global
+placement. The ports are buffered with the ``scan_en`` case value lifted, and
+placement ends with the check of ``scripts/check_port_buffers.tcl``: each
+input port net with loads, clocks aside, drives exactly one buffer or
+inverter. Port buffering and repair skip clock nets, so ``core_clk`` is
+checked by the same script after the tree, where it must drive the trunk's
+first buffer alone. In shift, ``scan_en`` is an input of the shift budget
+with no case value from the first layout on.

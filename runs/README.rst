@@ -62,6 +62,12 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 027  fourteen design rule      4a47f0a  drc                                        0 judged
      draws of 1.2, 473 of 784
      windows
+028  ``cme8`` trial synthesis, de56fd3  synthesis  -76.8       n/a                              45,219
+     size by unit
+029  ``cme8`` floorplan and    d02325a  placement  +45.9       0                                50,103
+     first placement
+030  ``cme8`` first clock      d02325a  GDS        +34.4       0    +14.9    0     0            52,414
+     tree, 361.0 ps insertion           (flow)     (flow)           (flow)
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire
