@@ -70,7 +70,7 @@ STAGE_INPUTS_6_cts = scripts/check_port_buffers.tcl
 STAGE_INPUTS_8_final = flow/merge_gds.py
 FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl flow/idle_power.tcl flow/handoff.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: ci-config all synth unit-size floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
+.PHONY: ci-function ci-layout all synth unit-size floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
 .PHONY: scan-sim reset-sim reset-sim-place idle-power handoff check-handoff drc-draws drc-markers signoff-1.0 signoff-1.1 scan-en-timing
 
@@ -373,16 +373,18 @@ signoff signoff-1.1 signoff-1.0:
 # since both configurations build the same RTL.
 FUNCTION_CHECKS_cme = lock,design,bench,mutants,coverage
 FUNCTION_CHECKS_cme8 = lock,design,bench
-FUNCTION_JOBS_cme = 8
-FUNCTION_JOBS_cme8 = 3
+FUNCTION_JOBS_cme = 6
+FUNCTION_JOBS_cme8 = 2
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-cme ci-cme8
 
 ci-%:
-	$(MAKE) --no-print-directory ci-config CONFIG=$*
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout CONFIG=$*
 
-ci-config:
+ci-function:
 	signoff run $(SIGNOFF_TOML) --only $(FUNCTION_CHECKS_$(CONFIG)) --out $(SIGNOFF_PREFIX)function -j $(FUNCTION_JOBS_$(CONFIG))
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) eq-place
 	$(MAKE) early check-floorplan scan-sim PLACED_STAGE=5_place SIM_STAGE=5_place
