@@ -68,6 +68,9 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
      first placement
 030  ``cme8`` first clock      d02325a  GDS        +34.4       0    +14.9    0     0            52,414
      tree, 361.0 ps insertion           (flow)     (flow)           (flow)
+032  release 1.2 rebuilt       e45b4a7  GDS                                        SHA-256 of
+     twice, CI of both                                                             run 026
+     configurations, 17 min
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

@@ -7,7 +7,8 @@ cycle, forwards every block whose key interval meets no other run as a single
 descriptor, and writes rebuilt 4 KiB blocks toward the flash write path. A
 second job type scores candidate files by their overlap with the next level.
 It is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros, delivered to the
-chip as a hard block.
+chip as a hard block. The same RTL at a fan-in of eight runs, with 22 macros,
+is the block `cme8`, which is under work.
 
 ![routed layout of release 1.2, run 026](runs/026-final.png)
 
@@ -116,15 +117,19 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off checks of the lock, the design description, the
-testbench, its mutants and its coverage, the flow through placement, the
-equivalence of the placed netlist with the RTL, the early sign-off checks of
-the placed design, the floorplan and scan check, and the scan shift
-simulation. The flow runs to the legalized placement rather than stopping at
-global placement, because the keep-outs around the macros are only honoured
-once cells are legalized. A dry run of CI in a clean clone with an empty
-HOME passed in 25 minutes at commit `ad2e2df`, beside a whole sign-off run
-(run 025).
+It checks both configurations side by side, `cme` in `build/flow` and
+`cme8` in `build/cme8/flow`. For each it runs the sign-off checks of the lock,
+the design description and the testbench, and beside them the flow through
+placement, the equivalence of the placed netlist with the RTL, the early
+sign-off checks of the placed design, the floorplan and scan check, and the
+scan shift simulation. The mutants and coverage of the testbench run once, on
+`cme`: both configurations build the same RTL, and `cme` is the released
+configuration whose sign-off record carries them. The flow runs to the
+legalized placement rather than stopping at global placement, because the
+keep-outs around the macros are only honoured once cells are legalized.
+A dry run of CI in a clean clone with an empty HOME passed in 17 minutes
+at commit `e45b4a7`, at low priority beside the whole sign-off of `cme8`
+(run 032).
 
 `make signoff` rebuilds every result from the committed files: the GDS of
 release 1.0, the grid ECO of release 1.1 and the `scan_en` ECO of release
@@ -145,6 +150,12 @@ them. All run outside CI. The release run of 1.2 (run 026) took 159
 minutes from an empty build folder, with design rule draws running beside
 it.
 
+`make signoff CONFIG=cme8` runs the whole sign-off of `signoff/cme8.toml`
+on the final layout of `cme8` in `build/cme8/flow`, with 4 jobs to stay
+within the machine's 47 GB, and the own checks without the hand-off views. It
+fails until `cme8` passes. `make signoff` without `CONFIG` stays the sign-off
+of release 1.2.
+
 Other targets: `make place` and `make final` (the flow through placement and
 to the GDS), `make grid-eco` and `make scan-en-eco` (the ECO databases in
 `build/eco/` and `build/eco_scan/`), `make scan-en-timing` (`scan_en` timed
@@ -156,7 +167,8 @@ and area by unit), the pictures (`make picture`, `picture-final`,
 rule draws with their union of windows and markers (`make drc-draws` and
 `drc-markers` on release 1.0, `eco-drc-*` on 1.1, `scan-drc-*` on 1.2). The
 own checks read another database when given `FINAL_BUILD` and `FINAL_STAGE`,
-as `make signoff` does. Results go under `build/`, which may be a link to a
+as `make signoff` does. Every target builds `cme8` in its own folders when
+given `CONFIG=cme8`. Results go under `build/`, which may be a link to a
 cache folder. Every stage is redone only when the content of its inputs
 changes.
 
@@ -172,11 +184,12 @@ describe them and how to time the block.
 | `rtl/` | SystemVerilog RTL, one module per file; `cme.sv` is the top |
 | `tb/` | the self-checking testbench and the macro and clock-gate models |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
-| `tests/` | generated test cases and the benches of the own simulations |
+| `tests/` | generated test cases (eight-run cases in `tests/cases/runs8`) and the benches of the own simulations |
 | `constraints/` | SDC of the `func` and `shift` modes, the `scan_en` case value of releases 1.0 and 1.1, and the SDC of the timing models |
 | `flow/` | floorplan, power grid, scan, placement and later layout stages, hold ECO, clock report, idle power and hand-off views |
 | `eco/` | the grid ECO of release 1.1 and the `scan_en` ECO of release 1.2, with their make targets |
-| `scripts/` | own checks: floorplan, outline and scan, scan shift, reset simulation, idle power, size by unit, hand-off views, design rule draws, `scan_en` timing and loads, DEF net comparison, grid picture |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, locked limits and the pending list |
+| `scripts/` | own checks: floorplan, outline and scan, input port buffers, scan shift, reset simulation, idle power, size by unit, hand-off views, design rule draws, `scan_en` timing and loads, DEF net comparison, grid picture |
+| `designs/` | the design description of `cme8` (`design.json` at the top is that of `cme`) |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2 and of `cme8`, locked limits and the pending list |
 | `tools/` | everything that names the design tools |
 | `runs/` | run table and records |
