@@ -70,10 +70,9 @@ in shift, and the design rule draws (ten draws, 449 windows); release 1.2 moved 
 - 18,924 markers of V7.M8 on the grid's V7 cuts stay in the release run's
   draw. The kit's V7 cut (0.032 um) is narrower than M8's least width
   (0.040 um), so no M7 to M8 via can meet the rule.
-- The flow of release 1.0 still buffers the ports with `scan_en` held
-  constant, so a full layout from it would again leave one enable on the
-  port net; release 1.2 mends the released layout by ECO, and the plan's scan
-  section gives the flow fix for the next full layout.
+- The flow of `cme` still buffers the ports with `scan_en` held constant, so
+  that it rebuilds the released databases (run 032); release 1.2 mends the
+  released layout by ECO. `cme8` takes the fix of the plan's scan section.
 - The sign-off's rtl check rests 15 of its 90,447 to 90,525 compare points
   (`u_reader.a_base`) on 64 random runs of 20,000 cycles rather than a proof
   (runs 015 to 026). The project's own equivalence run of the placed netlist
@@ -88,8 +87,58 @@ in shift, and the design rule draws (ten draws, 449 windows); release 1.2 moved 
 - The drop rests on the assumed bump array, a requirement on the chip stated
   in the integration notes.
 
-Run records are in [runs/](runs/README.rst). Open sign-off items would stand in
-[signoff/pending](signoff/pending), which is empty.
+Run records are in [runs/](runs/README.rst). Open sign-off items stand in
+[signoff/pending](signoff/pending), which holds no row of `cme`; its rows are
+those of `cme8`.
+
+## Eight-run block `cme8` (under work)
+
+`cme8` is the same RTL at a fan-in of eight runs, with 22 macros, built from
+`designs/cme8.json` and signed off by `signoff/cme8.toml`. Its outline is
+frozen at 299.808 x 299.970 um. It has had a first full pass: synthesis,
+placement, the first clock tree, routing, hold repair and GDS, and a whole
+sign-off run on the routed layout (run 031). That run had judged 24 of its 34
+checks when this landed, and the three that failed are listed under `cme8` in
+[signoff/pending](signoff/pending). Closure and its release follow.
+
+| target | limit | `cme8`, first full pass |
+|---|---|---|
+| setup and hold, both modes, SS, TT and FF, 5% OCV (hold at FF at least +10 ps for the chip's flat timing) | no negative slack | func: setup +60.2 ps (SS), hold +11.4 ps (FF); shift: setup +146.2 ps (SS), hold -37.2 ps (SS), -29.6 ps (TT), -27.6 ps (FF) on one `scan_en` path (031) |
+| `scan_en` in shift, as an input of the shift budget | no negative slack | timed with no case value; the same path misses hold (031) |
+| merge rate, sustained workload with 8 runs | 1000 records per 1000 cycles | 1000, the testbench at commit `285a0f4`, which run 031 judged |
+| outline and utilization | 54%, aspect at most 1.3, frozen | 299.808 x 299.970 um (89,933 um2), 53.99%, aspect 1.001, frozen (029) |
+| flops behind clock gates | at least 90% | 99.8% of 36,811 (030) |
+| SLVT cells | at most 32% | 4.9% of 158,519 (030) |
+| `core_clk` skew with macro clock delay | 80 ps | 63.6 ps (030) |
+| insertion delay, `core_clk` | 350 ps | 361.0 ps from the source, 339.6 ps from the pin, missed (030) |
+| insertion delay, `reg_clk` | 420 ps | 341.5 ps from the source, 320.1 ps from the pin (030) |
+| hold buffers | under 10% of cell area | 7.9% (1,972.7 of 25,011 um2 of standard cells, from the flow's reports) (030) |
+| idle standard-cell power | at most 15% of full load | 11.6% (3.344 of 28.706 mW) (031) |
+| static IR drop, assumed M9 bump array of six rows | 3% per rail | not measured: the sign-off of run 031 had not reached its drop analysis at the landing |
+| planned size | about 114,000 cells, 36,700 flops | 115,354 cells, 36,811 flops; 115,376 with the macros in synthesis (028) |
+| design rules | no marker outside the kit's stock classes | the sign-off's design rule check passed on its draw of windows (031) |
+
+Figures name their runs (028 size, 029 placement, 030 clock tree, 031 whole
+sign-off and own checks). Insertion is given from the clock source and from
+the pin; the clock report gives each segment of the latest path (run 030).
+
+What is open on `cme8`:
+
+- Insertion delay of `core_clk` misses its limit by 11 ps. The first tree's
+  distribution to the gates takes 156.5 ps against the plan's 100 ps. Gate
+  copies and a non-default rule on every level were tried and gained 9 and
+  2 ps (run 030), so the next tree needs a distribution of its own.
+- One scan flip-flop enable sits on the net of the `scan_en` port buffer and
+  misses hold in shift by 27.6 to 37.2 ps (run 031). The port check passes,
+  and the flow repairs hold in the functional mode only.
+- The sign-off's equivalence check leaves 15 reader registers undecided
+  (`u_reader.a_base`, `a_offset`, `b_low`) (run 031).
+- At eight runs the mutants draw catches 25 of 30 (bar 26); five survivors
+  need better tests (run 031). The control draw passes, 18 of 20.
+- The rate figure is exactly 1000 at eight runs (1000.48 before rounding),
+  and the eight-run testbench takes 27 s of its 40 s budget.
+- No hand-off views, design rule draws beyond the sign-off's own, or record
+  of figures exist for `cme8` yet.
 
 ## Documents
 
