@@ -21,8 +21,8 @@ The flow's own figures on the final database, with its extraction::
 Verdict
 -------
 
-The run had not ended when this record was written, at 08:40 UTC, after 237
-minutes. It had judged 24 of its 34 checks, in this order::
+The run had not ended when this record was written, at 08:57 UTC, after 254
+minutes. It had judged 28 of its 34 checks, in this order::
 
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
@@ -48,9 +48,13 @@ minutes. It had judged 24 of its 34 checks, in this order::
     PASS  parasitics   3 of 3 items passed, 10360 s
     FAIL  slack        33 of 36 items passed, 10380 s
     PASS  corners      11 of 11 items passed, 10382 s
+    PASS  exceptions   3 of 3 items passed, 15115 s
+    PASS  constrained  19 of 19 items passed, 15118 s
+    PASS  clocks       16 of 16 items passed, 15118 s
+    PASS  sdc          20 of 20 items passed, 15119 s
 
-The checks ``sdc``, ``constrained``, ``exceptions``, ``clocks``, ``ir``,
-``routing``, ``levels``, ``goals``, ``faults`` and ``record`` had not reported,
+The checks ``ir`` (the drop analysis had just started), ``routing``,
+``levels``, ``goals``, ``faults`` and ``record`` had not reported,
 so there is no verdict yet. The timing check's own reports give the worst
 slack of each mode and corner:
 
@@ -129,5 +133,5 @@ repair needs the shift constraints; both are work for closure.
 Not run
 -------
 
-The ten checks above had not reported. The hand-off views, further design
+The six checks above had not reported. The hand-off views, further design
 rule draws and a record of figures were not made for ``cme8``.

@@ -97,7 +97,7 @@ those of `cme8`.
 `designs/cme8.json` and signed off by `signoff/cme8.toml`. Its outline is
 frozen at 299.808 x 299.970 um. It has had a first full pass: synthesis,
 placement, the first clock tree, routing, hold repair and GDS, and a whole
-sign-off run on the routed layout (run 031). That run had judged 24 of its 34
+sign-off run on the routed layout (run 031). That run had judged 28 of its 34
 checks when this landed, and the three that failed are listed under `cme8` in
 [signoff/pending](signoff/pending). Closure and its release follow.
 
