@@ -21,8 +21,8 @@ The flow's own figures on the final database, with its extraction::
 Verdict
 -------
 
-The run had not ended when this record was written, at 08:57 UTC, after 254
-minutes. It had judged 28 of its 34 checks, in this order::
+The run had not ended when this record was written, at 09:12 UTC, after 269
+minutes. It had judged 29 of its 34 checks, in this order::
 
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
@@ -52,10 +52,15 @@ minutes. It had judged 28 of its 34 checks, in this order::
     PASS  constrained  19 of 19 items passed, 15118 s
     PASS  clocks       16 of 16 items passed, 15118 s
     PASS  sdc          20 of 20 items passed, 15119 s
+    FAIL  ir           0 of 2 items passed, 16015 s
 
-The checks ``ir`` (the drop analysis had just started), ``routing``,
-``levels``, ``goals``, ``faults`` and ``record`` had not reported,
-so there is no verdict yet. The timing check's own reports give the worst
+The drop check reported::
+
+    fail drop/VDD: 3.6814 % (at most 3), 25.8 mV at clkbuf_leaf_8_core_clk (86.022, 256.23)
+    fail drop/VSS: 3.125 % (at most 3), 21.9 mV at clkbuf_0__041054_ (85.806, 224.1)
+
+The checks ``routing``, ``levels``, ``goals``, ``faults`` and ``record`` had
+not reported, so there is no verdict yet. The timing check's own reports give the worst
 slack of each mode and corner:
 
 ============ ============= ============= ============= =============
@@ -71,6 +76,7 @@ Failures by class
 -----------------
 
 Every failing item is in ``signoff/pending`` under ``cme8`` with its figure.
+The drop is to be mended by a stronger grid, never a denser bump array.
 
 =================== ======================================================================
 class               items
@@ -81,6 +87,8 @@ equivalence         ``equiv``: 15 of 36,970 registers' next states undecided,
                     ``u_reader.a_base[0:4]``, ``a_offset[0:4]``, ``b_low[0:4]``
 testbench           ``mutants``: 25 of 30 caught in the draw over all modules (bar 26);
                     the control draw caught 18 of 20 (bar 14)
+supply              ``ir``: static drop 3.68 % on VDD and 3.13 % on VSS (limit 3 %), worst
+                    in channel A beside the top of the fence stacks
 =================== ======================================================================
 
 The five survivors change the engine enable's pair-busy term
@@ -133,5 +141,5 @@ repair needs the shift constraints; both are work for closure.
 Not run
 -------
 
-The six checks above had not reported. The hand-off views, further design
+The five checks above had not reported. The hand-off views, further design
 rule draws and a record of figures were not made for ``cme8``.

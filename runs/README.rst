@@ -69,7 +69,7 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 030  ``cme8`` first clock      d02325a  GDS        +34.4       0    +14.9    0     0            52,414
      tree, 361.0 ps insertion           (flow)     (flow)           (flow)
 031  ``cme8`` whole sign-off,  285a0f4  sign-off   +60.2       0    -37.2    0     0 judged     52,414
-     28 of 34 checks judged,            (partial)                   (shift)
+     29 of 34 checks judged,            (partial)                   (shift)
      not finished                                                   +11.4
                                                                     (func)
 032  release 1.2 rebuilt       e45b4a7  GDS                                        SHA-256 of

@@ -97,8 +97,8 @@ those of `cme8`.
 `designs/cme8.json` and signed off by `signoff/cme8.toml`. Its outline is
 frozen at 299.808 x 299.970 um. It has had a first full pass: synthesis,
 placement, the first clock tree, routing, hold repair and GDS, and a whole
-sign-off run on the routed layout (run 031). That run had judged 28 of its 34
-checks when this landed, and the three that failed are listed under `cme8` in
+sign-off run on the routed layout (run 031). That run had judged 29 of its 34
+checks when this landed, and the four that failed are listed under `cme8` in
 [signoff/pending](signoff/pending). Closure and its release follow.
 
 | target | limit | `cme8`, first full pass |
@@ -114,7 +114,7 @@ checks when this landed, and the three that failed are listed under `cme8` in
 | insertion delay, `reg_clk` | 420 ps | 341.5 ps from the source, 320.1 ps from the pin (030) |
 | hold buffers | under 10% of cell area | 7.9% (1,972.7 of 25,011 um2 of standard cells, from the flow's reports) (030) |
 | idle standard-cell power | at most 15% of full load | 11.6% (3.344 of 28.706 mW) (031) |
-| static IR drop, assumed M9 bump array of six rows | 3% per rail | not measured: the sign-off of run 031 had not reached its drop analysis at the landing |
+| static IR drop, assumed M9 bump array of six rows | 3% per rail | 3.68% VDD, 3.13% VSS, missed (031) |
 | planned size | about 114,000 cells, 36,700 flops | 115,354 cells, 36,811 flops; 115,376 with the macros in synthesis (028) |
 | design rules | no marker outside the kit's stock classes | the sign-off's design rule check passed on its draw of windows (031) |
 
@@ -135,6 +135,9 @@ What is open on `cme8`:
   (`u_reader.a_base`, `a_offset`, `b_low`) (run 031).
 - At eight runs the mutants draw catches 25 of 30 (bar 26); five survivors
   need better tests (run 031). The control draw passes, 18 of 20.
+- The static drop is 3.68% on VDD and 3.13% on VSS against 3%, worst in
+  channel A beside the top of the fence stacks (run 031); the grid must be
+  strengthened.
 - The rate figure is exactly 1000 at eight runs (1000.48 before rounding),
   and the eight-run testbench takes 27 s of its 40 s budget.
 - No hand-off views, design rule draws beyond the sign-off's own, or record
