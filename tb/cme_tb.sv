@@ -1172,6 +1172,24 @@ module cme_tb;
     place_runs(8'hFF, 0, 0);
   endfunction
 
+  // run 0 opens with a block of the job's lowest keys, which passes, and
+  // every other block is full and fetched
+  function automatic void make_passed_start_merge(int runs, int first_blocks, int other_blocks);
+    begin_build(runs, 0);
+    set_counts(128, 0, 0, 0, 0, 0, 0, 0);
+    make_section(25, 0, 0, 0, 0);
+
+    // the fence of run 0's next block stays below the other runs' ranges
+    set_counts(1, 0, 0, 0, 0, 0, 0, 0);
+    make_section(25, 0, 0, 0, 0);
+
+    for (int r = 0; r < 8; r++) begin
+      sec_count[r] = (r == 0) ? 128 * first_blocks - 1 : (r < runs) ? 128 * other_blocks : 0;
+    end
+    make_section(25, 0, 0, 0, 0);
+    place_runs(8'hFF, 0, 0);
+  endfunction
+
   // one run of the most blocks a job allows, one record and pads in each
   function automatic void make_long_run(int blocks);
     logic [255:0] word;

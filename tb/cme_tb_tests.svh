@@ -244,6 +244,7 @@
   localparam int OP_ISLAND_RATE_MERGE = 17;
   localparam int OP_NIBBLE_MERGE = 18;
   localparam int OP_LONG_RUN = 19;
+  localparam int OP_PASSED_START_MERGE = 20;
 
   typedef struct packed {
     int op;
@@ -301,6 +302,7 @@
         OP_ISLAND_RATE_MERGE: make_island_rate_merge(command.a0, command.a1, command.a2);
         OP_NIBBLE_MERGE: make_nibble_merge(command.a0, command.a1);
         OP_LONG_RUN: make_long_run(command.a0);
+        OP_PASSED_START_MERGE: make_passed_start_merge(command.a0, command.a1, command.a2);
         default: fail("unknown bench command");
       endcase
       void'(command_q.pop_front());
@@ -347,6 +349,10 @@
 
   task automatic build_long_run(int blocks);
     call(OP_LONG_RUN, blocks);
+  endtask
+
+  task automatic build_passed_start_merge(int runs, int first_blocks, int other_blocks);
+    call(OP_PASSED_START_MERGE, runs, first_blocks, other_blocks);
   endtask
 
   task automatic send_merge(bit junk);
@@ -611,6 +617,25 @@
           fail($sformatf("islands around run %0d with up to %0d long-run blocks between them: %0d tokens in %0d cycles",
                          long_run, most, tokens, cycles));
         end
+      end
+    end
+
+    // a passed first block ahead of full fetched blocks keeps full rate, in
+    // two-run jobs of one to four fetched blocks a run and at every larger
+    // fan-in
+    for (int shape = 0; shape < 16 + MAX_RUNS - 2; shape++) begin
+      alloc_restart(30000);
+      if (shape < 16) begin
+        build_passed_start_merge(2, 1 + shape / 4, 1 + shape % 4);
+      end else begin
+        build_passed_start_merge(shape - 13, 2, 2);
+      end
+      send_merge(0);
+      wait_quiet();
+      tokens = job_tokens(job_serial - 1);
+      cycles = job_cycles(job_serial - 1);
+      if (tokens < cycles) begin
+        fail($sformatf("a job of %0d runs that opens with a passed block: %0d tokens in %0d cycles", g_runs, tokens, cycles));
       end
     end
 
