@@ -72,7 +72,7 @@ FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) f
 
 .PHONY: ci-function ci-layout all synth unit-size floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
-.PHONY: scan-sim reset-sim reset-sim-place idle-power handoff check-handoff drc-draws drc-markers signoff-1.0 signoff-1.1 scan-en-timing
+.PHONY: scan-sim reset-sim reset-sim-place full-rate-refill idle-power handoff check-handoff drc-draws drc-markers signoff-1.0 signoff-1.1 scan-en-timing
 
 all: place
 
@@ -218,6 +218,11 @@ scan-sim: $(SIM_BUILD)/$(SIM_STAGE).v
 
 reset-sim:
 	python3 scripts/reset_sim.py --simulator '$(SIM_BENCH)' --runs $(RUNS) --out $(SIM_BUILD)/reset_rtl
+
+# full rate while every run but one refills at once, a listed miss
+full-rate-refill:
+	python3 scripts/bench_test.py --description $(DESIGN) --simulator '$(SIM_BENCH)' --test refill \
+	    --seeds 1 2 3 4 5 6 7 8 --out build/bench/$(CONFIG)
 
 reset-sim-place: $(SIM_BUILD)/$(SIM_STAGE).v
 	python3 scripts/reset_sim.py --simulator '$(SIM_BENCH)' --runs $(RUNS) --netlist $< \

@@ -509,6 +509,47 @@
   endtask
 
   // pass and fetch mixes, remerge, bottom-level drops and buffer timing
+  // Every run but one refills at once: the leading run holds twelve full
+  // blocks with four records of each other run among its keys, and each
+  // other run then supplies the remaining 124 records of its only block. The
+  // job meets every condition of full rate. It is kept out of the bench's
+  // list because the design misses full rate here (make full-rate-refill).
+  task automatic test_refill();
+    int tokens;
+    int cycles;
+    int misses = 0;
+    string first_miss;
+    power_up();
+    for (int lead = 0; lead < MAX_RUNS; lead++) begin
+      alloc_restart(30000);
+      start_build(MAX_RUNS, 1);
+      for (int r = 0; r < 8; r++) begin
+        sec_count[r] = (r >= MAX_RUNS) ? 0 : (r == lead) ? 1536 : 4;
+      end
+      gen_section(25, 0, 0, 0, 0);
+      for (int r = 0; r < 8; r++) begin
+        sec_count[r] = (r >= MAX_RUNS || r == lead) ? 0 : 124;
+      end
+      gen_section(25, 0, 0, 0, 0);
+      gen_place(8'hFF, 0, 0);
+      send_merge(0);
+      wait_quiet();
+      tokens = job_tokens(job_serial - 1);
+      cycles = job_cycles(job_serial - 1);
+      $display("refill led by run %0d: %0d tokens in %0d cycles", lead, tokens, cycles);
+      if (tokens < cycles) begin
+        if (misses == 0) begin
+          first_miss = $sformatf("refill led by run %0d: %0d tokens in %0d cycles", lead, tokens, cycles);
+        end
+        misses++;
+      end
+    end
+    if (misses > 0) begin
+      fail($sformatf("%0d of %0d refill jobs below full rate, first %s", misses, MAX_RUNS, first_miss));
+    end
+    finish_test();
+  endtask
+
   task automatic test_mixes();
     logic [63:0] middle;
     int long_blocks;
@@ -1572,6 +1613,7 @@
       "workload": test_workload();
       "idle": test_idle();
       "mixes": test_mixes();
+      "refill": test_refill();
       "cases": test_cases();
       "score": test_score();
       "returns": test_returns();
