@@ -1521,9 +1521,17 @@
     ctrl_enable = 1;
 
     // counter reads while records leave, then a clear
-    build_random_merge(3, 1, 1500, 0, 0, 0);
+    start_build(3, 1);
+    set_run_counts(3, 500, 500);
+    gen_section(30, 0, 0, 20, 30);
+    gen_place(8'hFF, 0, 0);
     send_merge(0);
     serial = job_serial - 1;
+
+    // fail a job too short for the reads and the clear below, which would otherwise wait for records that never leave
+    if (job_q.size() == 0 || job_q[$].wr_count < 600) begin
+      fail("the counter job writes too few records to read and clear its counters while it runs");
+    end
     wr_cycles.delete();
     base = cnt[6];
     while (stat_wr[serial % 256] < 100) begin
