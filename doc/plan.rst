@@ -162,7 +162,10 @@ states, 32 + 8 + 8 cycles of read path and credit return leave 16 slots of
 margin. The margin must also cover the other runs' refills, during which the
 busy run gets no beat: an 8-beat refill of the slow run of a 1:10 job costs the
 busy run about 7 slots. With 16-beat block requests the margin was 8 slots,
-and the skewed workload job lost 10 cycles in 2,827. The merge rate is measured at the ports over each workload
+and the skewed workload job lost 10 cycles in 2,827. Refills of several runs
+at once exceed the 16 slots: in the testbench's refill job, where every run
+but one refills together, the busy run loses 1 to 9 cycles (run 035), a miss
+against the interface that stays open. The merge rate is measured at the ports over each workload
 job's steady window, from the cycle of the job's first write beat to the cycle
 of its last write beat or passed descriptor, as write beats plus passed
 descriptors per 1000 cycles, in jobs that drop no record. Every token reaches

@@ -84,6 +84,13 @@ Closed
    left to the chip; the cause of the miss and the flow fix for the next full
    layout, in the plan's scan section.
 
+Found after the release
+   A bottom-level job in which every run but one refills at once loses 1 to
+   9 cycles of full rate, although it meets every condition under which the
+   interface promises full rate (run 035, ``make full-rate-refill``). The
+   RTL of every release has it. It stands in the pending list as
+   ``full_rate_refill``.
+
 Release 1.1
 -----------
 
