@@ -75,6 +75,16 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 032  release 1.2 rebuilt       e45b4a7  GDS                                        SHA-256 of
      twice, CI of both                                                             run 026
      configurations, 17 min
+033  ``cme8`` whole sign-off,  4001ae8  sign-off   +60.2       0    -37.2    0     0 judged     52,414
+     34 checks, SIGNOFF FAIL,                                       (shift)
+     24 passed                                                      +11.4
+                                                                    (func)
+034  ``cme8`` trials: shift    4001ae8  sign-off   +60.2       0    +11.4          0            52,414
+     hold delays, fed rail              (partial)                   (both
+     ends, drop 3.25 %                                              modes)
+035  ``cme8`` bench:           8657945  RTL bench  rate 1000
+     survivors, refill miss,
+     seeds
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

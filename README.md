@@ -82,14 +82,26 @@ in shift, and the design rule draws (ten draws, 449 windows); release 1.2 moved 
   same inputs (28,829 of 28,844 in runs 015, 019, 021 and 022, 28,803 of
   28,818 in runs 017, 025 and 026); every run passed, and the cause was not
   looked into.
+- A bottom-level job in which every run but one refills at once misses full
+  rate by 1 to 9 cycles in 2,176 or 2,432 records, although it meets every
+  condition under which the interface promises full rate. The testbench's
+  `test=refill` shows it for 4 of 8 seeds at six runs and at eight (`make
+  full-rate-refill`, run 035). The test stays outside the sign-off's list of
+  tests, and the miss stands in the pending list as `full_rate_refill`. The
+  rate of the sustained workload is not affected.
+- The testbench's `+seed`, which the sign-off never gives, drew a job too
+  short for `test=registers` at seed 1 until commit `8657945`;
+  `test=reset_both` did not end at seed 7 with the simulator and was not
+  traced. The simulator and the sign-off's Verilator draw different jobs from
+  one seed (run 035).
 - The memories have typical-only timing views and no layout; memory paths,
   memory power and the drop are estimates.
 - The drop rests on the assumed bump array, a requirement on the chip stated
   in the integration notes.
 
 Run records are in [runs/](runs/README.rst). Open sign-off items stand in
-[signoff/pending](signoff/pending), which holds no row of `cme`; its rows are
-those of `cme8`.
+[signoff/pending](signoff/pending). Its sign-off rows are those of `cme8`,
+and its own row `full_rate_refill` covers both configurations.
 
 ## Eight-run block `cme8` (under work)
 
@@ -97,15 +109,18 @@ those of `cme8`.
 `designs/cme8.json` and signed off by `signoff/cme8.toml`. Its outline is
 frozen at 299.808 x 299.970 um. It has had a first full pass: synthesis,
 placement, the first clock tree, routing, hold repair and GDS, and a whole
-sign-off run on the routed layout (run 031). That run had judged 29 of its 34
-checks when this landed, and the four that failed are listed under `cme8` in
+sign-off run on the routed layout. That run (033) gave `SIGNOFF FAIL cme8`
+with 24 checks passed. The drop, hold in shift and the mutants draw failed on
+items of the pending list. The equivalence check failed only on a pending row
+that no longer had a failure under it, and the record check because no
+record of `cme8` exists yet. Every failing item now stands under `cme8` in
 [signoff/pending](signoff/pending). Closure and its release follow.
 
 | target | limit | `cme8`, first full pass |
 |---|---|---|
-| setup and hold, both modes, SS, TT and FF, 5% OCV (hold at FF at least +10 ps for the chip's flat timing) | no negative slack | func: setup +60.2 ps (SS), hold +11.4 ps (FF); shift: setup +146.2 ps (SS), hold -37.2 ps (SS), -29.6 ps (TT), -27.6 ps (FF) on one `scan_en` path (031) |
-| `scan_en` in shift, as an input of the shift budget | no negative slack | timed with no case value; the same path misses hold (031) |
-| merge rate, sustained workload with 8 runs | 1000 records per 1000 cycles | 1000, the testbench at commit `285a0f4`, which run 031 judged |
+| setup and hold, both modes, SS, TT and FF, 5% OCV (hold at FF at least +10 ps for the chip's flat timing) | no negative slack | func: setup +60.2 ps (SS), hold +11.4 ps (FF); shift: setup +146.2 ps (SS), hold -37.2 ps (SS), -29.6 ps (TT), -27.6 ps (FF) on one `scan_en` path (033) |
+| `scan_en` in shift, as an input of the shift budget | no negative slack | timed with no case value; the same path misses hold (033) |
+| merge rate, sustained workload with 8 runs | 1000 records per 1000 cycles | 1000 (033) |
 | outline and utilization | 54%, aspect at most 1.3, frozen | 299.808 x 299.970 um (89,933 um2), 53.99%, aspect 1.001, frozen (029) |
 | flops behind clock gates | at least 90% | 99.8% of 36,811 (030) |
 | SLVT cells | at most 32% | 4.9% of 158,519 (030) |
@@ -113,12 +128,12 @@ checks when this landed, and the four that failed are listed under `cme8` in
 | insertion delay, `core_clk` | 350 ps | 361.0 ps from the source, 339.6 ps from the pin, missed (030) |
 | insertion delay, `reg_clk` | 420 ps | 341.5 ps from the source, 320.1 ps from the pin (030) |
 | hold buffers | under 10% of cell area | 7.9% (1,972.7 of 25,011 um2 of standard cells, from the flow's reports) (030) |
-| idle standard-cell power | at most 15% of full load | 11.6% (3.344 of 28.706 mW) (031) |
-| static IR drop, assumed M9 bump array of six rows | 3% per rail | 3.68% VDD, 3.13% VSS, missed (031) |
+| idle standard-cell power | at most 15% of full load | 11.6% (3.344 of 28.706 mW) (031, 033) |
+| static IR drop, assumed M9 bump array of six rows | 3% per rail | 3.68% VDD, 3.13% VSS, missed (033) |
 | planned size | about 114,000 cells, 36,700 flops | 115,354 cells, 36,811 flops; 115,376 with the macros in synthesis (028) |
-| design rules | no marker outside the kit's stock classes | the sign-off's design rule check passed on its draw of windows (031) |
+| design rules | no marker outside the kit's stock classes | the sign-off's design rule check passed on its draw of windows (033) |
 
-Figures name their runs (028 size, 029 placement, 030 clock tree, 031 whole
+Figures name their runs (028 size, 029 placement, 030 clock tree, 033 whole
 sign-off and own checks). Insertion is given from the clock source and from
 the pin; the clock report gives each segment of the latest path (run 030).
 
@@ -129,17 +144,23 @@ What is open on `cme8`:
   copies and a non-default rule on every level were tried and gained 9 and
   2 ps (run 030), so the next tree needs a distribution of its own.
 - One scan flip-flop enable sits on the net of the `scan_en` port buffer and
-  misses hold in shift by 27.6 to 37.2 ps (run 031). The port check passes,
-  and the flow repairs hold in the functional mode only.
-- The sign-off's equivalence check leaves 15 reader registers undecided
-  (`u_reader.a_base`, `a_offset`, `b_low`) (run 031).
-- At eight runs the mutants draw catches 25 of 30 (bar 26); five survivors
-  need better tests (run 031). The control draw passes, 18 of 20.
-- The static drop is 3.68% on VDD and 3.13% on VSS against 3%, worst in
-  channel A beside the top of the fence stacks (run 031); the grid must be
-  strengthened.
+  misses hold in shift by 27.6 to 37.2 ps (runs 031, 033). The flow repairs
+  hold in the functional mode only. A delay of 21 buffers on the twelve
+  enables below the hold margin passed the sign-off's timing check in a
+  trial (run 034); repair over the whole shift mode took 4,129 buffers.
+- The static drop misses 3% on both rails (run 033). The rows beside column F end
+  0.1 um short of an M5 strap, so their last 5.3 um hang on 0.018 um rails.
+  Fed rail ends brought the sign-off's drop to 3.50% on VDD and 2.80% on
+  VSS in a trial, and twice the M5 straps as well to 3.25% and 2.63%, with
+  the fence macros' supply pins then worst (run 034).
+- The sign-off's equivalence check proved all 36,856 registers in run 033,
+  where run 031 had counted 36,970 on the same netlist and left 15 reader
+  registers undecided. The difference was not looked into.
+- At eight runs the mutants draw catches 25 of 30 (bar 26). The five
+  survivors change nothing that a port or a stated behaviour shows (run 035).
+  The control draw passes, 19 of 20 with the tests of commit `24e4622`.
 - The rate figure is exactly 1000 at eight runs (1000.48 before rounding),
-  and the eight-run testbench takes 27 s of its 40 s budget.
+  and the eight-run testbench takes about 30 s of its 40 s budget (run 035).
 - No hand-off views, design rule draws beyond the sign-off's own, or record
   of figures exist for `cme8` yet.
 
@@ -180,8 +201,12 @@ configuration whose sign-off record carries them. The flow runs to the
 legalized placement rather than stopping at global placement, because the
 keep-outs around the macros are only honoured once cells are legalized.
 A dry run of CI in a clean clone with an empty HOME passed in 17 minutes
-at commit `e45b4a7`, at low priority beside the whole sign-off of `cme8`
-(run 032).
+at commit `8657945`, beside the whole sign-off of `cme8` (run 033).
+
+`make full-rate-refill` runs the testbench's refill test, which the
+sign-off's list leaves out, on the RTL for seeds 1 to 8. It fails in both
+configurations and stands in the pending list as `full_rate_refill`
+(run 035).
 
 `make signoff` rebuilds every result from the committed files: the GDS of
 release 1.0, the grid ECO of release 1.1 and the `scan_en` ECO of release
