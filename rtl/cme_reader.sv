@@ -209,14 +209,12 @@ module cme_reader
   logic [3:0] b_beats;
   logic [20:0] b_low;
   logic [27:0] b_high;
-  logic advance;
   logic b_load;
   logic a_load;
   logic select_open;
 
-  // b refills only when it is empty, so the port ready reaches no further
-  // than the port register and the b valid bit
-  assign advance = !rd_req_valid || rd_req_ready;
+  // b refills only when it is empty, and the port register only when the
+  // port is empty, so the port ready reaches no further than the valid bit
   assign b_load = a_valid && !b_valid;
   assign select_open = !drain && (!a_valid || b_load);
 
@@ -457,11 +455,13 @@ module cme_reader
     end
   end
 
-  // request port, held until taken
+  // request port, held until taken; a taken request leaves the port empty
+  // for the next cycle, so requests leave at most one every second cycle
+  // whatever rd_req_ready did before
   logic out_load;
   logic out_clk;
 
-  assign out_load = advance && b_valid;
+  assign out_load = !rd_req_valid && b_valid;
 
   cme_clock_gate u_out_gate (
     .clk(clk),
@@ -500,8 +500,10 @@ module cme_reader
       end else if (out_load) begin
         b_valid <= 1'b0;
       end
-      if (advance) begin
-        rd_req_valid <= b_valid;
+      if (out_load) begin
+        rd_req_valid <= 1'b1;
+      end else if (rd_req_ready) begin
+        rd_req_valid <= 1'b0;
       end
       taken <= rd_req_valid && rd_req_ready;
     end

@@ -346,6 +346,12 @@ module cme_tb;
   int extra_after_last [0:31];
   int dram_generation = 0;
   int req_ready_pct = 100;
+  int req_hold = 0;
+  int req_hold_left = 0;
+  int req_block_taken = 0;
+  int req_wait = 0;
+  int req_held = 0;
+  int req_last_taken = -2;
   int wr_ready_pct = 100;
   int desc_ready_pct = 100;
   bit desc_hold = 0;
@@ -1684,9 +1690,31 @@ module cme_tb;
       if (trace) begin
         $display("%0d read request %h", cycle, rd_req_data);
       end
+      // requests leave at most one every second cycle, whatever the ready did before
+      if (cycle == req_last_taken + 1 && core_low == 0) begin
+        fail($sformatf("read request %h accepted at the edge after the one before it", rd_req_data));
+      end
+      req_last_taken = cycle;
+      if (req_wait >= 4) begin
+        req_held++;
+      end
+      // req_hold > 0: after every fourth record-block request taken, ready
+      // is low for req_hold cycles, and high again until the next such request
+      if (req_hold > 0 && rd_req_data[60:56] < 5'(MAX_RUNS)) begin
+        if (req_block_taken % 4 == 0) begin
+          req_hold_left = req_hold;
+        end
+        req_block_taken++;
+      end
       dram_accept(rd_req_data);
     end
-    rd_req_ready <= achance(req_ready_pct);
+    req_wait = (rd_req_valid === 1'b1 && rd_req_ready !== 1'b1) ? req_wait + 1 : 0;
+    if (req_hold_left > 0) begin
+      req_hold_left--;
+      rd_req_ready <= 1'b0;
+    end else begin
+      rd_req_ready <= achance(req_ready_pct);
+    end
   endtask
 
   function automatic void classify_return(beat_t beat);

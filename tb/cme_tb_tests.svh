@@ -550,6 +550,45 @@
     finish_test();
   endtask
 
+  // The DRAM buffer holds a record-block request: rd_req_ready is low for
+  // five cycles after every fourth record-block request taken, and high again
+  // until the next such hold. The request agent fails on any two requests
+  // accepted at consecutive edges. test=backpressure runs this first;
+  // test=request_stall runs it alone.
+  task automatic stall_requests();
+    int held;
+    held = req_held;
+    req_hold = 5;
+
+    // bottom-level job of two runs, one full block each
+    alloc_restart(20000);
+    start_build(2, 1);
+    set_counts(128, 128, 0, 0, 0, 0, 0, 0);
+    gen_section(25, 0, 0, 0, 0);
+    gen_place(8'hFF, 0, 0);
+    send_merge(0);
+    wait_quiet();
+
+    // every run, with random ready between the holds
+    req_ready_pct = 70;
+    alloc_restart(20000);
+    build_random_merge(MAX_RUNS, 1, 1500, 10, 0, 10);
+    send_merge(0);
+    wait_quiet();
+    req_hold = 0;
+    req_ready_pct = 100;
+    $display("request stall: %0d record-block requests taken after four or more cycles held", req_held - held);
+    if (req_held == held) begin
+      fail("no record-block request was held for four cycles");
+    end
+  endtask
+
+  task automatic test_request_stall();
+    power_up();
+    stall_requests();
+    finish_test();
+  endtask
+
   task automatic test_mixes();
     logic [63:0] middle;
     int long_blocks;
@@ -1093,6 +1132,7 @@
   // random backpressure everywhere
   task automatic test_backpressure();
     power_up();
+    stall_requests();
     ret_interleave = 1;
     ret_jitter = 40;
     ret_bubble_pct = 20;
@@ -1622,6 +1662,7 @@
       "idle": test_idle();
       "mixes": test_mixes();
       "refill": test_refill();
+      "request_stall": test_request_stall();
       "cases": test_cases();
       "score": test_score();
       "returns": test_returns();
