@@ -5,8 +5,9 @@ The block ``cme`` is driven by ``core_clk`` (1.0 GHz). Every port but the
 AXI4-Lite channels is sampled and driven on the rising edge of ``core_clk``.
 The AXI4-Lite channels belong to ``reg_clk``, which is ``core_clk`` divided by
 two inside the block. A transfer on a valid/ready port happens at a clock edge
-at which both valid and ready are high. Every output is driven by a register,
-and every input is registered before it is used.
+at which both valid and ready are high. ``job_valid`` and ``rd_ret_valid``,
+once high, stay high with their data unchanged until accepted. Every output
+is driven by a register, and every input is registered before it is used.
 
 Two blocks are built from the same RTL. They differ only in the merge fan-in
 ``RUNS``, the most runs that one merge job can take, which is 6 in ``cme`` and
@@ -30,7 +31,8 @@ bits        field
 
 Merge order is key ascending, then bits 63:0 descending, so the newest version
 of a key comes first. Where two runs hold records with equal key and equal bits
-63:0, the record of the lower-numbered run leaves first.
+63:0, the record of the lower-numbered run leaves first. A run holds at most
+one version of each key.
 
 A slot whose 256 bits are all ones is a pad (the erased state of flash). A
 block is 4 KiB, 128 slots in merge order. A short block ends in pad slots.
@@ -135,15 +137,18 @@ index ``r``. A score job is one score header.
 beat from its registered copy, so ``job_ready`` is low in the cycle after
 every beat it takes, and a beat is taken at most every second cycle. The
 intake takes the beats of one job and then holds ``job_ready`` low until that
-job's job-end descriptor has been accepted on the descriptor port. ``job_ready`` is low while
-``CTRL.JOB_ENABLE`` is 0 and the intake is between jobs, and low while the core
-is in reset. A beat may be offered in the first cycle after reset ends.
+job's job-end descriptor has been accepted on the descriptor port. Between
+jobs, ``job_ready`` follows ``CTRL.JOB_ENABLE`` one ``core_clk`` cycle late, so
+a header can still be taken at the ``core_clk`` edge after a write of 0 takes
+effect. ``job_ready`` is low while the core is in reset. A beat may be
+offered in the first cycle after reset ends.
 
 Malformed beats
 ~~~~~~~~~~~~~~~
 
 * Between jobs, a beat whose kind is not a header (1 or 4) is discarded and
-  counted in ``MALFORMED_BEATS``. It produces no descriptor. Beats left over
+  counted in ``MALFORMED_BEATS``. It produces no descriptor and does not set
+  ``EVENTS.MALFORMED``. Beats left over
   from a job that a reset cut are discarded this way.
 * A merge header with run count 0 or above ``RUNS`` is malformed. In ``cme``
   that is a run count of 0 or 7 to 15, and in ``cme8`` a run count of 0 or 9
@@ -195,8 +200,9 @@ min key in bits 127:0 and max key in bits 255:128; tables are requested in
 requests of up to 16 beats.
 
 A request stays on the port unchanged until it is accepted, and requests
-leave at most one every second cycle. The epoch advances at every job start and
-at every core reset. After any
+leave at most one every second cycle. The epoch advances at the start of every
+well-formed job, after its last beat is taken, and at every core reset; a
+malformed job does not advance it. After any
 reset of the core the block issues no read request for 1024 ``core_clk``
 cycles (the drain window), and every return beat offered in that time is
 accepted and discarded. A merge or score job offers its first read request
@@ -228,11 +234,12 @@ spacing of the returns. ``rd_ret_ready`` also goes low when a run's prefetch
 buffer cannot take a beat at once, and while the engine's clock is stopped;
 the interface allows it to go low in any cycle.
 
-Full rate holds when the first beat of a request is offered at most 32 cycles
-after the request is accepted, the beats of a request follow on consecutive
-cycles, ``rd_req_ready``, ``wr_ready`` and ``desc_ready`` stay high, every
-fetched block is full (128 records, no pad), and no run has more than six
-passed blocks in a row between two fetched blocks.
+Full rate holds when requests are served in order, with the first beat of
+each at most 32 cycles after its request is accepted or after the last beat
+of the request before it, whichever is later, and the beats of a request on
+consecutive cycles; when ``rd_req_ready``, ``wr_ready`` and ``desc_ready``
+stay high; when every fetched block is full (128 records, no pad); and when
+no run has more than six passed blocks in a row between two fetched blocks.
 
 Write stream
 ------------
@@ -262,7 +269,12 @@ desc_kind  descriptor   desc_data
 Descriptors leave in the order their blocks close. The ``n``-th rebuilt
 descriptor of a job belongs to the ``n``-th block of that job on the write
 stream; the two ports are independent, and either may lead. The job-end
-descriptor follows every block descriptor of its job. The first descriptor
+descriptor follows every block descriptor of its job. It can be accepted
+before the job's last write beats, so ``STATUS.BUSY`` clear and
+``EVENTS.DONE`` do not mean that the write stream is done, and a core reset
+then cuts the job's last block, whose rebuilt descriptor has already left.
+The write stream has carried the whole job once ``RECORDS_OUT`` has grown by
+the job-end descriptor's record count. The first descriptor
 after a core reset is the reset descriptor; it is sent even when no job was
 running. A valid descriptor stays on the port unchanged until accepted.
 
@@ -318,7 +330,7 @@ candidate ``c`` it counts the next-level files ``f`` with
 ``min(c) <= max(f)`` and ``min(f) <= max(c)`` (keys as unsigned numbers,
 closed ranges). It chooses the candidate with the lowest count, the lowest
 index among equals, writes it to ``SCORE`` and sends it in the job-end
-descriptor.
+descriptor. A malformed score job leaves ``SCORE`` unchanged.
 
 Registers
 ---------
@@ -367,19 +379,27 @@ offset  name                access reset        contents
                                                 of the last score job
 ======= =================== ====== ============ ==================================
 
-``ID`` reads 0x434D4501 in ``cme`` and 0x434D4521 in ``cme8``, and firmware
-tells the two blocks apart by it.
+Bits not listed read as 0. ``ID`` reads 0x434D4501 in ``cme`` and 0x434D4521
+in ``cme8``, and firmware tells the two blocks apart by it. A job is taken,
+for ``STATUS.BUSY`` and the tag, with its header beat, and malformed jobs
+count. An ``EVENTS`` bit is set within two ``core_clk`` cycles of its event.
 
 Counters are 32 bits and wrap. A counter is the engine's state: it is cleared
 by a core reset and by ``CTRL.COUNTER_CLEAR``, and not by a register reset
-alone. The other registers are cleared by a register reset and keep their
-values through a core reset alone.
+alone. ``RECORDS_IN``, ``RECORDS_DROPPED``, ``BLOCKS_FETCHED`` and
+``ORDER_ERRORS`` are defined only between jobs. The other registers but
+``STATUS`` are cleared by a register reset and keep their values through a
+core reset alone. ``STATUS.BUSY`` is cleared by a core reset and kept through
+a register reset; the tag is cleared by a register reset, stays 0 for a job
+taken while the register reset is asserted, and is kept through a core reset.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 * A read and a write of one register taken at the same ``reg_clk`` edge: the
   read returns the value from before the write.
+* A read taken at the ``reg_clk`` edge at which a write of the same register
+  takes effect returns the written value.
 * A counter read while it counts returns its value at the ``reg_clk`` edge
   that takes the read address, give or take one ``core_clk`` cycle of counts.
 * A counter cleared while it counts: the clear wins, and the count of that
@@ -403,7 +423,10 @@ Both resets are active low and may be asserted and released at any time,
 asynchronously to ``core_clk``. ``core_clk`` must run while a reset is
 asserted. Each is synchronized on ``core_clk`` through two flip-flops, for
 assertion as well as release, so every register sees a reset at one clock
-edge. The minimum assertion is 8 ``core_clk`` cycles for each reset, and 8
+edge. A change of either reset pin reaches the registers at the third
+``core_clk`` edge after it, and the register block at the first ``reg_clk``
+edge from there; until then the ports behave as before. The minimum
+assertion is 8 ``core_clk`` cycles for each reset, and 8
 cycles of overlap for both together.
 
 =================== ===========================================================
@@ -416,14 +439,18 @@ alone               output port. Advances the read epoch. After release:
                     leaves during the 1024-cycle drain window; returns of the
                     cut job are accepted and discarded as stale or excess.
                     ``reg_clk`` and the registers are unaffected.
-``reg_rst_n``       Returns ``CTRL``, ``EVENTS``, ``SCORE`` and the AXI4-Lite
-alone               channels to reset values; an access in progress is lost.
+``reg_rst_n``       Returns ``CTRL``, ``EVENTS``, ``SCORE``, the ``STATUS`` tag
+alone               and the AXI4-Lite channels to reset values; an access in
+                    progress is lost.
                     A running job keeps running. ``reg_clk`` keeps its 2.0 ns
-                    period. The AXI channels accept a transfer in the first
-                    ``reg_clk`` cycle after release.
+                    period. The AXI channels' readies rise at the second
+                    ``reg_clk`` edge after ``reg_rst_n`` rises, and an access
+                    offered at once is taken at the third.
 both together       Both of the above, and also returns the read epoch to 0
-                    and the ``reg_clk`` phase to its start. This is the
-                    power-up reset.
+                    and the ``reg_clk`` phase to its start: after a power-up
+                    reset, ``reg_clk`` has an edge at the third ``core_clk``
+                    edge after the first of the two pins rises, and at every
+                    second edge from there. This is the power-up reset.
 =================== ===========================================================
 
 No port accepts a transfer while the logic behind it is in reset:

@@ -284,7 +284,8 @@ both resets clear. With two cycles of synchronizer, one cycle for the gates to
 open and two ``reg_clk`` edges for the register block, 8 ``core_clk`` cycles
 is the minimum assertion of each reset.
 
-The read epoch advances at every job start and every core reset. A power-up
+The read epoch advances at the start of every well-formed job and at every
+core reset. A power-up
 reset returns it to 0, which may equal the epoch of reads cut by that reset.
 The drain window covers this case: for 1024 cycles after any core reset the
 reader issues no request and discards every return, and the interface requires
