@@ -12,7 +12,7 @@ DESIGN = design.json
 CONFIG_BUILD = build/flow
 UNIT_BUILD = build/units
 SIGNOFF_PREFIX = build/signoff/
-FROZEN_OUTLINE =
+FROZEN_OUTLINE = 270.216 270.270
 else ifeq ($(CONFIG),cme8)
 DESIGN = designs/$(CONFIG).json
 CONFIG_BUILD = build/$(CONFIG)/flow
@@ -37,7 +37,6 @@ LOGS = $(FLOW_BUILD)/logs
 export FLOW_BUILD PLATFORM_DIR RUNS CONFIG FROZEN_OUTLINE
 
 include tools/tools.mk
-include eco/eco.mk
 
 # design sources
 ifndef RTL_FILES
@@ -48,31 +47,37 @@ FUNC_SDC = constraints/cme_func.sdc
 SHIFT_SDC = constraints/cme_shift.sdc
 
 # layout stages and the scripts that every stage sources
-STAGES = 2_floorplan 3_pdn 4_global_place 5_place 6_cts 7_route 7_eco 8_final
+STAGES = 2_floorplan 3_pdn 4_global_place 5_place 6_cts 6_scan_en 7_route 7_eco 8_final 9_grid
 STAGE_SCRIPT_2_floorplan = flow/floorplan.tcl
 STAGE_SCRIPT_3_pdn = flow/pdn.tcl
 STAGE_SCRIPT_4_global_place = flow/global_place.tcl
 STAGE_SCRIPT_5_place = flow/place.tcl
 STAGE_SCRIPT_6_cts = flow/cts.tcl
+STAGE_SCRIPT_6_scan_en = flow/scan_en_hold.tcl
 STAGE_SCRIPT_7_route = flow/route.tcl
 STAGE_SCRIPT_7_eco = flow/eco.tcl
 STAGE_SCRIPT_8_final = flow/final.tcl
+STAGE_SCRIPT_9_grid = flow/grid.tcl
 STAGE_BEFORE_2_floorplan = $(FLOW_BUILD)/1_synth.v
 STAGE_BEFORE_3_pdn = $(FLOW_BUILD)/2_floorplan.odb
 STAGE_BEFORE_4_global_place = $(FLOW_BUILD)/3_pdn.odb
 STAGE_BEFORE_5_place = $(FLOW_BUILD)/4_global_place.odb
 STAGE_BEFORE_6_cts = $(FLOW_BUILD)/5_place.odb
-STAGE_BEFORE_7_route = $(FLOW_BUILD)/6_cts.odb
+STAGE_BEFORE_6_scan_en = $(FLOW_BUILD)/6_cts.odb
+STAGE_BEFORE_7_route = $(FLOW_BUILD)/6_scan_en.odb
 STAGE_BEFORE_7_eco = $(FLOW_BUILD)/7_route.odb
 STAGE_BEFORE_8_final = $(FLOW_BUILD)/7_eco.odb
+STAGE_BEFORE_9_grid = $(FLOW_BUILD)/8_final.odb
 STAGE_INPUTS_5_place = scripts/check_port_buffers.tcl
 STAGE_INPUTS_6_cts = scripts/check_port_buffers.tcl
+STAGE_INPUTS_6_scan_en = $(SHIFT_SDC)
 STAGE_INPUTS_8_final = flow/merge_gds.py
+STAGE_INPUTS_9_grid = flow/merge_gds.py
 FLOW_SHARED = $(filter-out $(foreach stage,$(STAGES),$(STAGE_SCRIPT_$(stage))) flow/picture.tcl flow/clock_report.tcl flow/idle_power.tcl flow/handoff.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: ci-function ci-layout all synth unit-size floorplan pdn gpl place cts route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
+.PHONY: ci-function ci-layout all synth unit-size floorplan pdn gpl place cts scan-en-hold route eco final picture picture-final early check-floorplan clock-report signoff ci clean FORCE
 .PHONY: eq-synth eq-gpl eq-place
-.PHONY: scan-sim reset-sim reset-sim-place full-rate-refill idle-power handoff check-handoff drc-draws drc-markers signoff-1.0 signoff-1.1 scan-en-timing
+.PHONY: scan-sim reset-sim reset-sim-place full-rate-refill shares idle-power handoff check-handoff drc-draws drc-markers scan-en-timing
 
 all: place
 
@@ -82,9 +87,10 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 gpl: $(FLOW_BUILD)/4_global_place.odb
 place: $(FLOW_BUILD)/5_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
+scan-en-hold: $(FLOW_BUILD)/6_scan_en.odb
 route: $(FLOW_BUILD)/7_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
-final: $(FLOW_BUILD)/8_final.odb
+final: $(FLOW_BUILD)/9_grid.odb
 
 # cells, flip-flops and area by unit, from a synthesis that keeps every module
 UNIT_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -140,14 +146,14 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 picture: $(FLOW_BUILD)/5_place.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-picture-final: $(FLOW_BUILD)/8_final.def
-	PICTURE_STAGE=8_final PICTURE_WIRES=true QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+picture-final: $(FLOW_BUILD)/9_grid.def
+	PICTURE_STAGE=9_grid PICTURE_WIRES=true QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
 	    flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 
 # The checks of a finished layout read it from FINAL_BUILD, the flow's own
-# folder unless make signoff names the ECO's.
+# folder unless given another.
 FINAL_BUILD ?= $(FLOW_BUILD)
-FINAL_STAGE ?= 8_final
+FINAL_STAGE ?= 9_grid
 FINAL = $(FINAL_BUILD)/$(FINAL_STAGE)
 FINAL_LOGS = $(FINAL_BUILD)/logs
 
@@ -228,7 +234,14 @@ reset-sim-place: $(SIM_BUILD)/$(SIM_STAGE).v
 	python3 scripts/reset_sim.py --simulator '$(SIM_BENCH)' --runs $(RUNS) --netlist $< \
 	    --netlist-options='$(SIM_NETLIST)' --cells $(CELL_MODELS) --out $(SIM_BUILD)/reset_$(SIM_STAGE)
 
-# standard-cell power of the idle run against the sustained workload, on the final netlist
+# SLVT share of the cells and hold-buffer share of the cell area, on the final database
+shares: $(FINAL).odb
+	SHARES_STAGE=$(FINAL_STAGE) FLOW_BUILD=$(FINAL_BUILD) $(PNR) -log $(FINAL_LOGS)/shares.log scripts/check_shares.tcl \
+	    > /dev/null || { tail -8 $(FINAL_LOGS)/shares.log; exit 1; }
+	cat $(FINAL_BUILD)/shares.txt
+
+# standard-cell power of the idle run against the sustained workload, on the
+# final netlist, judged at SS and given at TT
 idle-power: $(FINAL).odb
 	python3 scripts/idle_power.py --design $< --netlist $(FINAL).v --spef $(FINAL).spef \
 	    --cells $(CELL_MODELS) --simulator '$(SIM_BENCH)' --netlist-options='$(SIM_NETLIST)' \
@@ -248,7 +261,7 @@ handoff: $(FINAL).odb
 	cp $(FINAL).gds $(HANDOFF)/cme.gds
 	cp $(FINAL).v $(HANDOFF)/cme.v
 	cp $(FINAL).spef $(HANDOFF)/cme.spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/cme_handoff.sdc $(HANDOFF_EXTRA_SDC) $(HANDOFF)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/cme_handoff.sdc $(HANDOFF)/
 	$(MAKE) --no-print-directory clock-report
 	cp $(FINAL_BUILD)/cme_clock.txt $(HANDOFF)/
 	ls -l $(HANDOFF)
@@ -300,73 +313,35 @@ drc-markers:
 	    --out $(FINAL_BUILD)/drc_markers.txt $(wildcard $(DRC_WHOLE)/drc) $(addsuffix /drc,$(DRC_DRAWS))
 
 # Every result from the committed files to the GDS, the whole sign-off, the own
-# checks of the targets that sign-off does not measure, and the hand-off views
-# with their check. Every own check runs even when the sign-off or another check
-# fails, and the target fails unless the verdict is SIGNOFF PASS and every own
-# check passed. make signoff judges the scan_en ECO of release 1.2 with the
-# release bars; make signoff-1.1 and make signoff-1.0 judge the earlier
-# releases, whose shift constraints add the case value on scan_en and whose
-# hand-off views carry that file too. SIGNOFF_ARGS adds options such as
-# --record, which the sign-off refuses beside the release bars, so a run that
-# writes the record also sets SIGNOFF_BARS empty.
-OWN_CHECKS = clock-report idle-power check-floorplan scan-sim reset-sim reset-sim-place handoff check-handoff
+# checks of the targets that sign-off does not measure, and for cme the hand-off
+# views with their check. Every own check runs even when the sign-off or another
+# check fails, and the target fails unless the verdict is SIGNOFF PASS and every
+# own check passed. cme is judged with the release bars unless SIGNOFF_BARS is
+# given empty. SIGNOFF_ARGS adds options such as --record, which the sign-off
+# refuses beside the release bars, so a run that writes the record also sets
+# SIGNOFF_BARS empty.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 8
 ifeq ($(CONFIG),cme)
-signoff: $(SCAN_BUILD)/10_scan_en.odb
-signoff: SIGNOFF_CONFIG = signoff/cme_scan.toml
-signoff: SIGNOFF_NAME = cme_scan
-signoff: SIGNOFF_BARS = --release
-signoff: SIGNOFF_BUILD = $(SCAN_BUILD)
-signoff: SIGNOFF_STAGE = 10_scan_en
-signoff: SIGNOFF_BASELINE = $(SCAN_BUILD)/start_abstract.lef
-signoff: SIGNOFF_CHANGED = $(SCAN_HANDOFF_CHANGED)
-signoff: SIGNOFF_EXTRA_SDC =
-signoff-1.1: $(ECO_BUILD)/9_grid.odb
-signoff-1.1: SIGNOFF_CONFIG = signoff/cme_eco.toml
-signoff-1.1: SIGNOFF_NAME = cme_eco
-signoff-1.1: SIGNOFF_BARS = --release
-signoff-1.1: SIGNOFF_BUILD = $(ECO_BUILD)
-signoff-1.1: SIGNOFF_STAGE = 9_grid
-signoff-1.1: SIGNOFF_BASELINE = $(ECO_BUILD)/start_abstract.lef
-signoff-1.1: SIGNOFF_CHANGED = $(GRID_HANDOFF_CHANGED)
-signoff-1.1: SIGNOFF_EXTRA_SDC = constraints/cme_shift_case.sdc
-signoff-1.0: $(FLOW_BUILD)/8_final.odb
-signoff-1.0: SIGNOFF_CONFIG = signoff/cme.toml
-signoff-1.0: SIGNOFF_NAME = cme
-signoff-1.0: SIGNOFF_BARS =
-signoff-1.0: SIGNOFF_BUILD = $(FLOW_BUILD)
-signoff-1.0: SIGNOFF_STAGE = 8_final
-signoff-1.0: SIGNOFF_BASELINE =
-signoff-1.0: SIGNOFF_CHANGED =
-signoff-1.0: SIGNOFF_EXTRA_SDC = constraints/cme_shift_case.sdc
+OWN_CHECKS = clock-report shares idle-power check-floorplan scan-sim reset-sim reset-sim-place handoff check-handoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_BARS ?= --release
 else
-# cme8 has no release yet: its whole sign-off runs on the flow's final
-# layout, and its own checks leave out the hand-off views. Its netlist is a
-# third larger, so the sign-off runs 4 jobs to stay within memory.
-OWN_CHECKS = clock-report idle-power check-floorplan scan-sim reset-sim reset-sim-place
-SIGNOFF_JOBS = 4
-signoff: $(FLOW_BUILD)/8_final.odb
-signoff: SIGNOFF_CONFIG = $(SIGNOFF_TOML)
-signoff: SIGNOFF_NAME = $(CONFIG)
-signoff: SIGNOFF_BARS =
-signoff: SIGNOFF_BUILD = $(FLOW_BUILD)
-signoff: SIGNOFF_STAGE = 8_final
-signoff: SIGNOFF_BASELINE =
-signoff: SIGNOFF_CHANGED =
-signoff: SIGNOFF_EXTRA_SDC =
+# cme8 has no release yet, and its own checks leave out the hand-off views.
+# Its netlist is a third larger, so the sign-off runs 4 jobs to stay within
+# memory.
+OWN_CHECKS = clock-report shares idle-power check-floorplan scan-sim reset-sim reset-sim-place
+SIGNOFF_JOBS ?= 4
+SIGNOFF_BARS ?=
 endif
-signoff signoff-1.1 signoff-1.0:
+signoff: $(FLOW_BUILD)/9_grid.odb
 	@mkdir -p build/signoff
-	@status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) \
-	    | tee build/signoff/$(SIGNOFF_NAME).log || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_TOML) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) $(SIGNOFF_ARGS) \
+	    | tee build/signoff/$(CONFIG).log || status=$$?; \
 	failed=""; for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check FINAL_BUILD=$(SIGNOFF_BUILD) FINAL_STAGE=$(SIGNOFF_STAGE) \
-	        PLACED_STAGE=$(SIGNOFF_STAGE) SIM_STAGE=$(SIGNOFF_STAGE) HANDOFF_BASELINE=$(SIGNOFF_BASELINE) \
-	        HANDOFF_CHANGED='$(SIGNOFF_CHANGED)' HANDOFF_EXTRA_SDC='$(SIGNOFF_EXTRA_SDC)' \
-	        || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check FINAL_BUILD=$(FLOW_BUILD) FINAL_STAGE=9_grid \
+	        PLACED_STAGE=9_grid SIM_STAGE=9_grid || failed="$$failed $$check"; \
 	done; \
-	verdict=$$(tail -1 build/signoff/$(SIGNOFF_NAME).log); \
+	verdict=$$(tail -1 build/signoff/$(CONFIG).log); \
 	echo "sign-off exit $$status: $$verdict"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; else echo "own checks passed: $(OWN_CHECKS)"; fi; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "make $@: FAIL, the verdict is not SIGNOFF PASS"; exit 1;; esac; \

@@ -1,4 +1,4 @@
-set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "8_final"}]
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "9_grid"}]
 set design_input $::env(FLOW_BUILD)/$stage.odb
 source [file dirname [info script]]/common.tcl
 

@@ -49,8 +49,10 @@ foreach inst [$block getInsts] {
 # Clock cells are SLVT. With LVT cells the insertion delay of core_clk stayed
 # 38 ps over its limit after routing.
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Leaf clusters of at most 32 sinks within 60 um: with 64 within 80 um the
+# latest register of the new placement came 1.9 ps over the insertion limit.
 set tree_options [list -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_cells \
-  -sink_clustering_size 64 -sink_clustering_max_diameter 80]
+  -sink_clustering_size 32 -sink_clustering_max_diameter 60]
 if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/6_cts.tcl]} {
   source $::env(PNR_HOOKS)/6_cts.tcl
 }
@@ -200,10 +202,8 @@ check_placement
 global_connect
 
 # core_clk drives the trunk's first buffer alone
-if {$::env(CONFIG) ne "cme"} {
-  set ::env(PORT_CHECK_CLOCKS) 1
-  source $flow_dir/../scripts/check_port_buffers.tcl
-}
+set ::env(PORT_CHECK_CLOCKS) 1
+source $flow_dir/../scripts/check_port_buffers.tcl
 
 write_db $build/6_cts.odb
 write_def $build/6_cts.def

@@ -30,11 +30,39 @@ file delete $report
 read_spef $build/7_route.spef
 report_stage_slack $report "routed, extracted"
 
+# Spare setup slack goes to leakage, which weighs most in the idle power at
+# SS: cells on paths with slack to spare take a higher threshold voltage. A
+# change of threshold keeps the cell's pins and wires; a cell that the
+# recovery resizes or moves instead is legalized and its nets are routed
+# again below, with the hold buffers'.
+set block [ord::get_db_block]
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+repair_timing -recover_power 100 -setup_margin 15 -skip_size_down -skip_buffer_removal
+set swaps [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]]} {
+    continue
+  }
+  lassign [dict get $start [$inst getName]] master location
+  set now [[$inst getMaster] getName]
+  if {$now ne $master && [regsub {_(R|L|SL)$} $now {}] eq [regsub {_(R|L|SL)$} $master {}]} {
+    dict incr swaps "[regsub {.*_} $master {}] to [regsub {.*_} $now {}]"
+  } elseif {$now ne $master || [$inst getLocation] ne $location} {
+    lappend changed $inst
+  }
+}
+tee -file $report -append -quiet [list puts [format "power recovery: threshold swaps %s; cells resized or moved %d" \
+  [join [lmap {kind count} $swaps {format "%s %d" $kind $count}] ", "] [llength $changed]]]
+report_stage_slack $report "after power recovery, extracted"
+
 # Hold repair on the extracted wires. Hold at the fast corner read about
 # 3 ps less at sign-off than here, and a chip timed flat loses 4 to 6 ps
 # more, so the margin is 15 ps. Repair on the global route estimates at a
 # margin of 20 ps took 17,500 buffers and still lost 9 ps to the extraction.
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -44,17 +72,16 @@ global_route
 global_route -start_incremental
 repair_timing -hold -hold_margin 15
 
-# only the new buffers are legalized
+# only the new buffers and the cells that the recovery resized or moved are
+# legalized
 set added {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
+  if {![dict exists $before [$inst getName]]} {
     lappend added $inst
+  } elseif {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
@@ -63,9 +90,9 @@ foreach inst $locked {
 }
 check_placement
 
-# every net on a new buffer is routed again
+# every net on a new, resized or moved cell is routed again
 set touched [dict create]
-foreach inst $added {
+foreach inst [concat $added $changed] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

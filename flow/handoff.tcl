@@ -1,4 +1,4 @@
-set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "8_final"}]
+set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "9_grid"}]
 set design_input $::env(FLOW_BUILD)/$stage.odb
 set ::env(SDC_FILE) [file normalize [file dirname [info script]]/../constraints/cme_handoff.sdc]
 source [file dirname [info script]]/common.tcl

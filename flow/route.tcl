@@ -1,4 +1,4 @@
-set design_input $::env(FLOW_BUILD)/6_cts.odb
+set design_input $::env(FLOW_BUILD)/6_scan_en.odb
 source [file dirname [info script]]/common.tcl
 
 # fast corner beside the slow one

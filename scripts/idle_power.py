@@ -14,6 +14,10 @@ BENCH_TOP = "cme_tb"
 DESIGN_INSTANCE = "dut"
 CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
 POWER_SCRIPT = REPOSITORY / "flow/idle_power.tcl"
+# the requirements' targets hold at the slow corner; the typical corner is given beside it
+CORNERS = ["slow", "typical"]
+JUDGED_CORNER = "slow"
+CORNER_NAMES = {"slow": "SS, 0.63 V, 100 C", "typical": "TT, 0.70 V, 25 C"}
 
 
 class StepFailed(Exception):
@@ -151,18 +155,18 @@ def pin_activity(activity, cells, target):
     return target
 
 
-def cell_power(arguments, activity, name, folder):
-    out = folder / f"power_{name}"
+def cell_power(arguments, activity, name, corner, folder):
+    out = folder / f"power_{name}_{corner}"
     environment = dict(os.environ, POWER_DESIGN=str(Path(arguments.design).resolve()),
                        POWER_SPEF=str(Path(arguments.spef).resolve()), POWER_ACTIVITY=str(activity),
-                       POWER_SCOPE=f"{BENCH_TOP}/{DESIGN_INSTANCE}", POWER_OUT=str(out))
-    log = folder / f"power_{name}.log"
+                       POWER_SCOPE=f"{BENCH_TOP}/{DESIGN_INSTANCE}", POWER_OUT=str(out), POWER_CORNER=corner)
+    log = folder / f"power_{name}_{corner}.log"
     command = shlex.split(arguments.power_tool) + ["-log", str(log), str(POWER_SCRIPT)]
     result = subprocess.run(command, env=environment, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
     report = Path(f"{out}.json")
     annotation = Path(f"{out}.annotation")
     if result.returncode != 0 or not report.exists() or not annotation.exists():
-        raise StepFailed(f"power analysis of {name} failed with exit code {result.returncode}, see {log}")
+        raise StepFailed(f"power analysis of {name} at {corner} failed with exit code {result.returncode}, see {log}")
 
     groups = json.loads(report.read_text())
     parts = {kind: 1000 * sum(groups[group][kind] for group in CELL_GROUPS) for kind in ("internal", "switching", "leakage")}
@@ -173,7 +177,7 @@ def cell_power(arguments, activity, name, folder):
             counts[match.group(1)] = int(match.group(2))
     total_pins = sum(counts.values())
     if total_pins == 0:
-        raise StepFailed(f"power analysis of {name} counted no pins, see {annotation}")
+        raise StepFailed(f"power analysis of {name} at {corner} counted no pins, see {annotation}")
     annotated = total_pins - counts.get("unannotated", 0)
     return {"internal": parts["internal"], "switching": parts["switching"], "leakage": parts["leakage"],
             "cells": sum(parts.values()), "macros": 1000 * groups["Macro"]["total"],
@@ -182,7 +186,8 @@ def cell_power(arguments, activity, name, folder):
 
 def main():
     global DESCRIPTION
-    parser = argparse.ArgumentParser(description="standard-cell power of the idle run against the sustained workload")
+    parser = argparse.ArgumentParser(description="standard-cell power of the idle run against the sustained workload, "
+                                     "judged at the slow corner (SS, 0.63 V, 100 C) and given at the typical one")
     parser.add_argument("--design", required=True, help="routed database")
     parser.add_argument("--netlist", required=True, help="its netlist")
     parser.add_argument("--spef", required=True, help="its extracted parasitics")
@@ -217,34 +222,40 @@ def main():
             windows[name] = find_window(arguments, test, folder)
             activity = record_activity(arguments, test, windows[name], folder, cells_file)
             pins = pin_activity(activity, cells, folder / f"{name}_pins.saif")
-            results[name] = cell_power(arguments, pins, name, folder)
+            for corner in CORNERS:
+                results[name, corner] = cell_power(arguments, pins, name, corner, folder)
     except StepFailed as problem:
         print(problem)
         print("idle-power: FAIL")
         return 1
 
-    # figures
+    # figures; the limit is held at the slow corner, the typical figure is information
     failures = []
-    print("window    test      from ns  to ns   annotated pins         internal  switching  leakage  cells mW  macros mW")
-    for name, test in runs:
-        result = results[name]
-        start, end = windows[name]
-        share = 100.0 * result["annotated"] / result["pins"]
-        pins = f"{result['annotated']}/{result['pins']}"
-        print(f"{name:8s}  {test:8s}  {start:7d}  {end:6d}  {pins:13s} {share:6.2f} %  {result['internal']:8.3f}  "
-              f"{result['switching']:9.3f}  {result['leakage']:7.3f}  {result['cells']:8.3f}  {result['macros']:9.3f}")
-        if share < arguments.min_annotated:
-            failures.append(f"{name}: {result['annotated']} of {result['pins']} pins annotated, "
-                            f"below {arguments.min_annotated:g} %")
-    if results["workload"]["cells"] <= 0:
-        print("full load gives no standard-cell power")
-        print("idle-power: FAIL")
-        return 1
-    ratio = 100.0 * results["idle"]["cells"] / results["workload"]["cells"]
-    print(f"idle standard-cell power {results['idle']['cells']:.3f} mW is {ratio:.1f} % of full load "
-          f"{results['workload']['cells']:.3f} mW (limit {arguments.limit:g} %)")
-    if ratio > arguments.limit:
-        failures.append(f"idle power {ratio:.1f} % of full load, above {arguments.limit:g} %")
+    print("corner    window    test      from ns  to ns   annotated pins         internal  switching  leakage  cells mW  macros mW")
+    for corner in CORNERS:
+        for name, test in runs:
+            result = results[name, corner]
+            start, end = windows[name]
+            share = 100.0 * result["annotated"] / result["pins"]
+            pins = f"{result['annotated']}/{result['pins']}"
+            print(f"{corner:8s}  {name:8s}  {test:8s}  {start:7d}  {end:6d}  {pins:13s} {share:6.2f} %  "
+                  f"{result['internal']:8.3f}  {result['switching']:9.3f}  {result['leakage']:7.3f}  "
+                  f"{result['cells']:8.3f}  {result['macros']:9.3f}")
+            if share < arguments.min_annotated:
+                failures.append(f"{name} at {corner}: {result['annotated']} of {result['pins']} pins annotated, "
+                                f"below {arguments.min_annotated:g} %")
+    for corner in CORNERS:
+        if results["workload", corner]["cells"] <= 0:
+            print(f"full load gives no standard-cell power at {corner}")
+            print("idle-power: FAIL")
+            return 1
+        ratio = 100.0 * results["idle", corner]["cells"] / results["workload", corner]["cells"]
+        judged = corner == JUDGED_CORNER
+        print(f"{CORNER_NAMES[corner]}: idle standard-cell power {results['idle', corner]['cells']:.3f} mW is "
+              f"{ratio:.1f} % of full load {results['workload', corner]['cells']:.3f} mW"
+              + (f" (limit {arguments.limit:g} %)" if judged else " (information)"))
+        if judged and ratio > arguments.limit:
+            failures.append(f"idle power {ratio:.1f} % of full load at {CORNER_NAMES[corner]}, above {arguments.limit:g} %")
     for failure in failures:
         print(failure)
     print(f"idle-power: {'PASS' if not failures else 'FAIL'}")

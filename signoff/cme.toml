@@ -8,8 +8,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
-def = "$flow/8_final.def"
-gds = "$flow/8_final.gds"
+def = "$flow/9_grid.def"
+gds = "$flow/9_grid.gds"
 
 [[mode]]
 name = "func"
@@ -17,7 +17,7 @@ sdc = ["constraints/cme_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cme_shift.sdc", "constraints/cme_shift_case.sdc"]
+sdc = ["constraints/cme_shift.sdc"]
 
 # the kit ships no model for the 64x256 macro, and its 256x64 model ORs writes
 [[macro]]

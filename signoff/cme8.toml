@@ -8,8 +8,8 @@ flow = "build/cme8/flow"
 
 [files]
 synth = "$flow/1_synth.v"
-def = "$flow/8_final.def"
-gds = "$flow/8_final.gds"
+def = "$flow/9_grid.def"
+gds = "$flow/9_grid.gds"
 
 [[mode]]
 name = "func"

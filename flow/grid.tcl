@@ -1,6 +1,8 @@
-set design_input $::env(ECO_START)
-source [file dirname [info script]]/../flow/common.tcl
-set eco_build $::env(ECO_BUILD)
+# The power grid's vias are redrawn to the deck's via width rules, and the M6
+# straps cut into segments, on the routed database, since the grid generator
+# draws neither. Signal nets near the new shapes are routed again.
+set design_input $::env(FLOW_BUILD)/8_final.odb
+source [file dirname [info script]]/common.tcl
 
 # fast corner beside the slow one
 set fast_files [lmap lib $lib_files {string map {_SS_nldm _FF_nldm} $lib}]
@@ -14,14 +16,11 @@ define_scene fast -liberty $fast_files
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-set report $eco_build/9_grid.rpt
+set report $build/9_grid.rpt
 file delete $report
 proc note {line} {
   tee -file $::report -append -quiet [list puts $line]
 }
-
-# the abstract of the start, against which the hand-off check compares
-write_abstract_lef $eco_build/start_abstract.lef
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -302,31 +301,31 @@ foreach net $touched {
   odb::dbWire_destroy [$net getWire]
 }
 global_route -end_incremental
-detailed_route -output_drc $eco_build/9_grid_route_drc.rpt \
+detailed_route -output_drc $build/9_grid_route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set antenna_violations [check_antennas -report_file $eco_build/9_grid_antenna.rpt]
+set antenna_violations [check_antennas -report_file $build/9_grid_antenna.rpt]
 global_connect
 
 # final checks
 tee -file $report -append -quiet {check_placement -verbose}
-drt::check_drc -output_file $eco_build/9_grid_drc.rpt
-set file [open $eco_build/9_grid_drc.rpt]
+drt::check_drc -output_file $build/9_grid_drc.rpt
+set file [open $build/9_grid_drc.rpt]
 set drc_markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 tee -file $report -append -quiet {check_power_grid -net VDD}
 tee -file $report -append -quiet {check_power_grid -net VSS}
 note "router DRC markers $drc_markers, antenna violations $antenna_violations"
 
-write_db $eco_build/9_grid.odb
-write_def $eco_build/9_grid.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $eco_build/9_grid.v
+write_db $build/9_grid.odb
+write_def $build/9_grid.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build/9_grid.v
 
 # timing on extracted wires
 define_process_corner -ext_model_index 0 X
 if {[catch {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $eco_build/9_grid.spef
-  read_spef $eco_build/9_grid.spef
+  write_spef $build/9_grid.spef
+  read_spef $build/9_grid.spef
 } message]} {
   note "extraction refused: $message"
   estimate_parasitics -placement
@@ -351,9 +350,9 @@ foreach master $macro_masters {
   lappend cell_lefs $platform/lef/$master.lef
 }
 exec klayout -zz -r $flow_dir/merge_gds.py \
-  -rd design=$eco_build/9_grid.def \
+  -rd design=$build/9_grid.def \
   -rd technology_file=$platform/KLayout/asap7.lyt \
   -rd lef_files=[join $cell_lefs] \
   -rd cell_files=[join $cell_gds] \
   -rd empty_cells=fakeram.* \
-  -rd output=$eco_build/9_grid.gds >@ stdout 2>@ stderr
+  -rd output=$build/9_grid.gds >@ stdout 2>@ stderr
