@@ -31,32 +31,85 @@ read_spef $build/7_route.spef
 report_stage_slack $report "routed, extracted"
 
 # Spare setup slack goes to leakage, which weighs most in the idle power at
-# SS: cells on paths with slack to spare take a higher threshold voltage. A
-# change of threshold keeps the cell's pins and wires; a cell that the
-# recovery resizes or moves instead is legalized and its nets are routed
-# again below, with the hold buffers'.
+# SS. Data-path cells of LVT and SLVT whose output has slack to spare take
+# RVT, and the SLVT cells left then take LVT, a batch at a time from the most
+# slack down; a batch that takes the worst setup slack under the margin is
+# taken back. Cells with no timed path in the functional mode, such as the
+# scan_en tree, keep their threshold. A change of threshold keeps the cell's
+# pins and wires. The router's own recovery swaps
+# thousands of cells on one database and none on the next, so it is not used.
 set block [ord::get_db_block]
-set start [dict create]
-foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+set recovery_margin 15.0
+proc output_slack {inst} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < 1e6 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
-repair_timing -recover_power 100 -setup_margin 15 -skip_size_down -skip_buffer_removal
-set swaps [dict create]
+proc recovery_candidates {flavours target_flavour} {
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(L|SL)$} $master -> base flavour] || $flavour ni $flavours
+        || [regexp {^(ICG|SDF|DFF)} $master]} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    set target [[ord::get_db] findMaster ${base}_$target_flavour]
+    if {!$clock && $target ne "NULL"} {
+      lappend candidates [list $inst $target]
+    }
+  }
+  return $candidates
+}
+
+# one batch a floor; the batch that breaks the margin is taken back and ends the pass
+proc recover {candidates floors margin} {
+  set swaps [dict create]
+  foreach floor $floors {
+    set batch {}
+    set kept {}
+    foreach candidate $candidates {
+      lassign $candidate inst target
+      set slack [output_slack $inst]
+      if {$slack ne "" && $slack >= $floor} {
+        lappend batch [list $inst [$inst getMaster] $target]
+        $inst swapMaster $target
+      } else {
+        lappend kept $candidate
+      }
+    }
+    if {1e12 * [sta::worst_slack_cmd max] < $margin} {
+      foreach entry $batch {
+        lassign $entry inst master
+        $inst swapMaster $master
+      }
+      break
+    }
+    foreach entry $batch {
+      lassign $entry inst master target
+      dict incr swaps "[regsub {.*_} [$master getName] {}] to [regsub {.*_} [$target getName] {}]"
+    }
+    set candidates $kept
+  }
+  return $swaps
+}
+
+set swaps [recover [recovery_candidates {L SL} R] {120 80 60 45 35 28 22} $recovery_margin]
+set swaps [dict merge $swaps [recover [recovery_candidates {SL} L] {40 30 22} $recovery_margin]]
+set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
 set changed {}
-foreach inst [$block getInsts] {
-  if {![dict exists $start [$inst getName]]} {
-    continue
-  }
-  lassign [dict get $start [$inst getName]] master location
-  set now [[$inst getMaster] getName]
-  if {$now ne $master && [regsub {_(R|L|SL)$} $now {}] eq [regsub {_(R|L|SL)$} $master {}]} {
-    dict incr swaps "[regsub {.*_} $master {}] to [regsub {.*_} $now {}]"
-  } elseif {$now ne $master || [$inst getLocation] ne $location} {
-    lappend changed $inst
-  }
-}
-tee -file $report -append -quiet [list puts [format "power recovery: threshold swaps %s; cells resized or moved %d" \
-  [join [lmap {kind count} $swaps {format "%s %d" $kind $count}] ", "] [llength $changed]]]
+tee -file $report -append -quiet [list puts [format "power recovery: %s; worst setup %.1f ps, margin %.1f ps" \
+  [join [lmap {kind count} $swaps {format "%s %d" $kind $count}] ", "] $wns $recovery_margin]]
 report_stage_slack $report "after power recovery, extracted"
 
 # Hold repair on the extracted wires. Hold at the fast corner read about

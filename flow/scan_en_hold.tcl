@@ -26,9 +26,9 @@ proc note {line} {
   tee -file $::report -append -quiet [list puts $line]
 }
 
-# the margin covers the placement estimate against the routed wires, and a
-# buffer is taken to add one step at FF
-set margin 20.0
+# the margin covers the placement estimate against the routed wires, which
+# read up to 18 ps less at sign-off; a buffer is taken to add one step at FF
+set margin 35.0
 set step 10.0
 set max_per_pin 6
 set max_rounds 4
