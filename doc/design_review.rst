@@ -14,8 +14,8 @@ design. The plan's section on the eight-run block ``cme8`` was read the same
 way, which gave D1 to D4.
 
 Runs named ``test=...`` are runs of the top-level testbench, all of which
-pass on the RTL. Sign-off checks named here passed in the whole sign-off of
-run 015.
+pass on the RTL. Sign-off checks named here passed in the whole sign-offs of
+runs 015 and 037.
 
 Findings
 --------
@@ -112,8 +112,8 @@ Findings
        enable is folded into the leaf gates, and the clock cells are SLVT,
        because LVT cells left the insertion delay 38 ps over.
      - Clock report of the routed design, measured with the late derate:
-       346.2 ps from the clock source through the driving cell of the
-       constraints, 321.1 ps from the pin (run 015)
+       343.3 ps from the clock source through the driving cell of the
+       constraints, 318.8 ps from the pin (run 037)
    * - R11
      - A column holding all fence banks and both key tables is taller
        than the core.
@@ -126,11 +126,13 @@ Findings
        leaves 170 ps after uncertainty for the clock path, the flip-flop and
        the route to the pin.
      - low
-     - The phase output flip-flop is placed at the pin, and a faster
-       threshold voltage is allowed on that path.
-     - Placed timing of ``axi_phase`` (run 003, +73 ps at the slow corner
-       with ideal clocks); signed-off timing of every path, +46.0 ps at
-       worst (run 015)
+     - The placement stage puts the phase output flip-flop beside the
+       port's buffer at the pin, and a faster threshold voltage is allowed
+       on that path.
+     - The flip-flop 0.3 um from its pin in the placement report, and the
+       setup of the ``axi_phase`` output at SS, +24.0 ps on the flow's
+       extraction and outside the sign-off's five worst ``core_clk`` setup
+       paths, the fifth at +27.2 ps (run 037)
    * - C1
      - Both resets asserted together return the epoch to its power-up value
        of 0. Late returns of the cut job then match the epoch of the next

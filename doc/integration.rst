@@ -5,44 +5,26 @@ Jeonju-CME (``cme``) is the compaction merge engine of the key-value SSD
 controller, delivered to the chip as one hard block. It was implemented and
 signed off as one flat ASAP7 level at 1.0 GHz. The layout holds 125,856
 placed cells (tap and filler cells aside) and 18 SRAM macros in a square
-outline. Release 1.0 was built and signed off from a clean clone in run 015,
-and again in its release run 017 (commit ``f493054``). Release 1.1 is a
-metal-only ECO on the final database of release 1.0. It redraws the supply
-grid's vias and M6 straps and routes again the signal wires near the new
-shapes, with the same cells in the same places. It was signed off in run
-021, which wrote its record, and released in run 022, ``make signoff`` with
-the release bars from a clean clone of commit ``32da128``, which gave the
-same figures and the same hand-off views (the GDS aside, whose stream carries
-its time of writing). Release 1.2 is a metal-only ECO on the final database
-of release 1.1: one scan flip-flop enable moves from the ``scan_en`` port
-net onto a net of its buffer tree, and only those two nets are routed again,
-so that ``scan_en`` is timed in shift with no case value. Its whole
-sign-off, which wrote its record, is run 025, and its release run, ``make
-signoff`` with the release bars from a clean clone of commit ``4a47f0a``,
-is run 026. Release 1.2 is the current release, and this document describes
-its views. The Jeonju-CME release notes give each release's changes and
-runs. The ports and registers are specified in the
-Jeonju-CME interface, and the inside of the block in the Jeonju-CME design
-plan.
+outline. Release 1.3 is the current release, and this document describes its
+views. It was laid out from the RTL with the read request mend by the flow
+at commit ``ba7e0db`` and signed off by the whole sign-off of run 037, which
+wrote its record. Releases 1.0 to 1.2 shared one placement; 1.1 and 1.2 were
+metal-only ECOs on the database of 1.0. The Jeonju-CME release notes give
+each release's changes and runs. The ports and registers are specified in
+the Jeonju-CME interface, and the inside of the block in the Jeonju-CME
+design plan.
 
-Each figure below names the run that produced it. The hand-off views of
-release 1.2 come from its ECO database (run 026); where a figure is given
-for release 1.1 too, it comes from the grid ECO's (runs 021 and 022). Figures of release 1.0 that the ECOs
-cannot change (the outline, the pins, the cells and the scan chains) keep the
-runs that measured them. Figures marked "run 015 views" are read from the
-hand-off views that ``make handoff`` wrote from the run 015 layout. The release run 017 built the same layout from the same flow
-files: the same final DEF, the same hand-off views byte for byte, and the
-same sign-off, clock, power, scan, reset and hand-off check figures. Each
-figure marked run 015 that a whole ``make signoff`` measures is therefore
-also the release run's; the failure cases of the hand-off check were run in
-run 015 only.
+Each figure below names the run that produced it. Figures of run 037 come
+from its sign-off, its own checks and the hand-off views that ``make
+signoff`` wrote from its final database; figures of earlier releases are
+given beside them where they differ.
 
 Outline and pins
 ----------------
 
 The die and the core are one rectangle of 270.216 x 270.270 um (73,031 um2),
 with the origin at its lower left corner. The outline was frozen with the RTL
-(run 012). The block has no halo of its own. Because its pins, rails and
+(run 012) and is that of every release. The block has no halo of its own. Because its pins, rails and
 supply straps reach the outline, the chip keeps its cells and metal at least
 one spacing rule away from the edge on each layer.
 
@@ -56,16 +38,21 @@ ports                            edge  layer pins position along the edge (um)
 ``desc_*``                       east  M6    68   y from 0.272 to 41.296
 ``job_*``                        north M5    130  x from 78.924 to 191.244
 ``axi_*`` but ``axi_phase``      north M5    106  x from 158.028 to 268.140
-``axi_phase``                    north M5    1    x 159.276
-``core_rst_n``                   north M5    1    x 160.524
-``reg_rst_n``                    north M5    1    x 202.092
+``axi_phase``                    north M5    1    x 161.868
+``core_rst_n``                   north M5    1    x 183.564
+``reg_rst_n``                    north M5    1    x 183.180
 ``scan_in``                      south M5    16   x from 33.324 to 34.764
-``scan_en``                      south M5    1    x 133.548
-``scan_out``                     south M5    16   x from 134.892 to 137.388
+``scan_en``                      south M5    1    x 132.492
+``scan_out``                     south M5    16   x from 134.700 to 137.100
 ================================ ===== ===== ==== ================================
 
-Positions are pin centres (run 015 views). ``core_clk`` lies among the
-``rd_ret_data`` pins at the middle of the west edge. The north groups overlap
+Positions are pin centres (run 037 views). Five pins moved along their edge
+from releases 1.0 to 1.2, where they stood at x 159.276 (``axi_phase``),
+160.524 (``core_rst_n``), 202.092 (``reg_rst_n``), 133.548 (``scan_en``)
+and 134.892 to 137.388 (``scan_out``). The other groups keep their edge,
+layer and range; they were not compared with release 1.2 pin by pin.
+``core_clk`` lies among the ``rd_ret_data`` pins at the middle of the west
+edge. The north groups overlap
 along the edge, and each pin is taken from the abstract. West and east
 pins are 0.070 x 0.032 um on M6, at a pitch of at least 0.640 um on the west
 edge and 0.512 um on the east edge. North and south pins are 0.024 x 0.084 um
@@ -95,8 +82,8 @@ M9    supply straps 1.6 um wide at 21.6 um,        supply at the points given un
 ===== ============================================ ==============================
 
 Signals of the block route on M2 to M7. M8 and M9 carry no signal wire (0 um
-of 1,246,320 um routed, and no signal via above M7, run 015). A VDD strap and a VSS strap form a pair 4.8
-um wide, which leaves 16.8 um between pairs on M8 and on M9.
+of 1,244,578 um routed, run 037). A VDD strap and a VSS strap form a pair
+4.8 um wide, which leaves 16.8 um between pairs on M8 and on M9.
 
 The abstract obstructs M1 to M7 only where the block has metal, and M8 and M9
 only on the strap pairs. The chip must treat M1 to M7 as blocked over the
@@ -128,14 +115,14 @@ The abstract also shows the ends of the M1 and M2 rails and of the M5 and M6
 straps at the outline as supply pin shapes. The chip connects the supply on M9
 only, because the drop analysis feeds the block there.
 
-Release 1.1 keeps every strap's width and place and every supply pin shape of
-release 1.0, and release 1.2 keeps the grid of release 1.1 unchanged. Release
-1.1 redraws the grid's vias so that each cut lies on an edge of
-the metal above, as the kit's via width rules ask, and cuts the M6 straps into
-segments, as the power grid section of the Jeonju-CME design plan derives:
+The grid stage of the flow redraws the grid's vias so that each cut lies on
+an edge of the metal above, as the kit's via width rules ask, and cuts the M6
+straps into segments, as the power grid section of the Jeonju-CME design plan
+derives. Strap widths and places and the supply pin shapes are those of
+every release:
 
 ========================== ==================================================
-shape                      release 1.1
+shape                      after the grid stage
 ========================== ==================================================
 V2, rail to M3 pad         the two outer cuts of three
 V4, M4 pad to M5 strap     two cuts on the strap's edges, M4 pad 0.142 um long
@@ -144,15 +131,15 @@ M6                         segments from the inner edge of one M5 strap to
                            that of the next, across one M7 strap, and stubs
                            from the edge pins to the outer M5 straps
 V6, M6 to M7 strap         four 0.544 x 0.032 um bars
-V3, V7, V8, M1 to M5, M7   as in release 1.0
+V3, V7, V8, M1 to M5, M7   as the grid generator draws them
 to M9
 ========================== ==================================================
 
 The markers of V2.M3, V4.M5, V6.M7 and of V5.M6 on the grid are gone from the
-sign-off's draw. Those of V7.M8 stay (18,924 in the draw), because the kit's
-V7 cut of 0.032 um is narrower than any M8 wire (run 020). The M6 gaps between
-segments are supply-free, but the block's wires were routed before the ECO
-and the chip must still treat M6 as blocked over the outline.
+sign-off's draw. Those of V7.M8 stay, because the kit's V7 cut of 0.032 um is
+narrower than any M8 wire (run 020). The M6 gaps between segments are
+supply-free, but the block's wires were routed before the grid stage, and the
+chip must still treat M6 as blocked over the outline.
 
 Bump array
 ~~~~~~~~~~
@@ -177,6 +164,8 @@ joined to the block's strap, that delivers the rail there.
 ======= ==== ================= ============= =======
 release rail static drop       average drop  run
 ======= ==== ================= ============= =======
+1.3     VDD  2.78 % (19.4 mV)                037
+1.3     VSS  2.66 % (18.6 mV)                037
 1.2     VDD  2.80 % (19.6 mV)                026
 1.2     VSS  2.68 % (18.7 mV)                026
 1.1     VDD  2.80 % (19.6 mV)  6.6 mV        020
@@ -186,8 +175,9 @@ release rail static drop       average drop  run
 ======= ==== ================= ============= =======
 
 The analysis ran at the typical corner (0.70 V) with the full-load power of
-102.3 mW, in which each memory counts with its typical view and the 1.5 mW
-that the specification assumes (run 015). The block takes the whole static
+101.4 mW, in which each memory counts with its typical view and the 1.5 mW
+that the specification assumes (run 037). The worst point of both rails is at
+the supply pins of the fence memory ``u_gate.g_bank[1]``. The block takes the whole static
 drop of 3 % per rail that the specification allows, counted from these
 points. The chip must therefore hold each rail at its nominal value at each
 point, with no further drop in the chip grid, bumps or package. A chip that
@@ -218,31 +208,31 @@ internal clock delay of the memory brings it to the mean register arrival.
 figure (SS, late derate 1.05)    from the     from the     limit        run
                                  source       pin
 ================================ ============ ============ ============ =====
-latest ``core_clk`` register     346.2 ps     321.1 ps     350 ps       015
-earliest ``core_clk`` register   278.5 ps     253.5 ps                  015
-``core_clk`` memory clock pins   214.6 to     189.6 to                  015
-                                 286.1 ps     261.1 ps
-``core_clk`` skew                67.7 ps      67.7 ps      80 ps        015
-latest ``reg_clk`` register      316.6 ps     291.5 ps     420 ps       015
+latest ``core_clk`` register     343.3 ps     318.8 ps     350 ps       037
+earliest ``core_clk`` register   273.3 ps     248.8 ps                  037
+``core_clk`` memory clock pins   215.1 to     190.6 to                  037
+                                 265.2 ps     240.7 ps
+``core_clk`` skew                70.0 ps      70.0 ps      80 ps        037
+latest ``reg_clk`` register      300.9 ps     276.4 ps     420 ps       037
 ================================ ============ ============ ============ =====
 
 The skew counts each memory with its internal clock delay. The clock report
 (``make clock-report``, in the views as ``cme_clock.txt``) counts from the
 clock source, through the driving cell (``BUFx2_ASAP7_75t_R``) that the block
 constraints put on ``core_clk``, and measures that cell's delay on a launch
-path: 25.0 ps at SS (run 015). Counted from the pin, every arrival is 25.0 ps
+path: 24.5 ps at SS (run 037). Counted from the pin, every arrival is 24.5 ps
 less. The limits are held against the larger figure, from the source.
 
 ===================================== ===================== ==========
 figure (mean of early and late)       value                 run
 ===================================== ===================== ==========
-``core_clk`` mean arrival, SS         294.1 ps              015
-``core_clk`` mean arrival, TT         228.3 ps              015
-``core_clk`` mean arrival, FF         194.4 ps              015
-``core_clk`` port register spread     23.7 ps (limit 50)    015
-``reg_clk`` mean arrival, SS          290.0 ps              015
-``reg_clk`` port register spread      3.2 ps (limit 100)    015
-clock slew at the registers, TT       41.3 ps (limit 60)    015
+``core_clk`` mean arrival, SS         285.6 ps              037
+``core_clk`` mean arrival, TT         219.7 ps              037
+``core_clk`` mean arrival, FF         185.6 ps              037
+``core_clk`` port register spread     28.5 ps (limit 50)    037
+``reg_clk`` mean arrival, SS          272.1 ps              037
+``reg_clk`` port register spread      4.3 ps (limit 100)    037
+clock slew at the registers, TT       39.0 ps (limit 60)    037
 ===================================== ===================== ==========
 
 The spread is the widest distance of a port register from the mean, at SS.
@@ -257,17 +247,16 @@ memory.
 model          corner           ``max_clock_tree_path``,     ``min_clock_tree_path``,
                                 rise at 0 and 40 ps          rise at 0 and 40 ps
 ============== ================ ============================ ============================
-``cme_slow``   SS, 0.63 V,      293.50 and 302.58 ps         163.76 and 172.93 ps
+``cme_slow``   SS, 0.63 V,      291.86 and 300.88 ps         164.41 and 173.53 ps
                100 C
-``cme_fast``   FF, 0.77 V, 0 C  207.89 and 213.69 ps         113.70 and 119.59 ps
+``cme_fast``   FF, 0.77 V, 0 C  202.22 and 207.99 ps         113.17 and 119.03 ps
 ============== ================ ============================ ============================
 
-The figures in this table are those of the release 1.2 views (run 026),
-equal to those of the release 1.1 views (runs 021 and 022). The views of
-release 1.0 gave at most 0.3 ps more (run 015). Derated by 1.05
+The figures in this table are those of the release 1.3 views (run 037);
+those of release 1.2 differ by up to 5.7 ps (run 026). Derated by 1.05
 late and 0.95 early, as the chip derates them, they equal the latest register
 and the earliest memory clock pin of the same top timed flat, to 0.01 ps
-(``make check-handoff``, runs 015, 021 and 026).
+(``make check-handoff``, run 037).
 
 Balancing at the chip
 ~~~~~~~~~~~~~~~~~~~~~
@@ -276,8 +265,8 @@ The port budgets count from the mean clock arrival at the registers of the
 block. The chip registers at the other end of each port must therefore see
 ``core_clk`` at the same time as that mean, and the chip tree reaches the
 ``core_clk`` pin earlier than those registers by the mean insertion from the
-pin. The sign-off measured the mean at 294.1 ps at SS from the source (run
-015); less the 25.0 ps of the driving cell, that is 269.1 ps from the pin.
+pin. The sign-off measured the mean at 285.6 ps at SS from the source (run
+037); less the 24.5 ps of the driving cell, that is 261.1 ps from the pin.
 
 ``max_clock_tree_path`` is the latest register, not the mean. A tree builder
 that balances the pin to it clocks the block early by the difference. That
@@ -332,13 +321,13 @@ Every input, ``core_clk`` included, was timed as driven by
 ``BUFx2_ASAP7_75t_R``, and every output with a load of 6.0 fF. The chip must
 drive each input at least as strongly and load each output with no more than
 6.0 fF, or time the block flat with its real drivers and loads. The largest
-input pins in the slow model are ``scan_in`` (up to 9.1 fF), ``scan_en`` (7.5
-fF), ``core_clk`` (7.2 fF) and ``rd_ret_data`` (up to 6.7 fF), from the run 015
-views.
+input pins in the slow model are ``scan_in`` (up to 14.5 fF), ``rd_ret_data``
+(up to 8.9 fF) and ``core_clk`` (7.0 fF); ``scan_en`` is 0.7 fF (run 037
+views).
 
 The block was signed off with 5 % OCV, cell and net delays derated by 0.95
 early and 1.05 late, and with 0.90 and 1.10 on the memories, whose views are
-typical only (run 015). The timing models carry no derate. The chip must apply
+typical only (run 037). The timing models carry no derate. The chip must apply
 at least 5 % to all arcs of the models, the clock tree path included, as it
 does to its standard cells. No model arc runs through a memory, because each
 port is registered inside the block.
@@ -362,11 +351,14 @@ timed flat with the netlist and SPEF by more than 1.0 ps in the worst setup or
 hold slack of a port group (west, east, north job, AXI4-Lite inputs and
 outputs, ``axi_phase``), or by more than 0.1 ps in the derated clock tree
 paths or the minimum period of ``core_clk``. Both tops are timed by the same
-engine on the same parasitics, so only the model's own tables can part them;
-the largest difference was 0.49 ps in run 015 and 0.48 ps in run 021, on
-the outputs of the west edge at SS, where the model interpolates its clock-to-output tables on the
-load axis. The check failed, as it must, on a fast model that was written at
-the slow corner, and on an abstract with one pin on another layer (run 015).
+engine on the same parasitics, so only the model's own tables can part them.
+In run 037 the largest difference of a port group was 0.77 ps, on the
+outputs of the west edge at FF, where the model interpolates its
+clock-to-output tables on the load axis. The slow model's minimum period of
+``core_clk`` was 978.06 ps against 977.94 ps flat, 0.12 ps apart, so the
+check failed on that item alone; the model is the pessimistic one. The check
+failed, as it must, on a fast model that was written at the slow corner, and
+on an abstract with one pin on another layer (run 015).
 
 =================== ============================================ ========================
 file                contents                                     use
@@ -386,13 +378,9 @@ file                contents                                     use
                     arrivals
 =================== ============================================ ========================
 
-The shift constraints of release 1.2 (``cme_shift.sdc``) hold no case value
-on ``scan_en``: it is timed as an input of the shift budget. Those of release
-1.1 held it at 1; that case value now stands in
-``constraints/cme_shift_case.sdc``, which only the configurations of
-releases 1.0 and 1.1 read and which ``make signoff-1.1`` and ``make
-signoff-1.0`` add to their views. The functional constraints and the
-constraints of the models hold ``scan_en`` at 0 in every release.
+The shift constraints (``cme_shift.sdc``) hold no case value on
+``scan_en``: it is timed as an input of the shift budget. The functional
+constraints and the constraints of the models hold it at 0.
 
 The constraint files as kept read the port budgets from a procedure file of
 the sign-off installation. Outside it, ``cme.sdc`` is the one to read. The
@@ -468,54 +456,58 @@ Signed-off timing
 The worst slack of the sign-off, with extracted wires and 5 % OCV, was:
 
 ========== ====== ============ =========== ============ ===========
-mode       corner setup, 1.2   hold, 1.2   setup, 1.0   hold, 1.0
+mode       corner setup, 1.3   hold, 1.3   setup, 1.2   hold, 1.2
 ========== ====== ============ =========== ============ ===========
-functional SS     +46.6 ps     +33.2 ps    +46.0 ps     +33.2 ps
-functional TT     +103.2 ps    +22.9 ps    +103.5 ps    +23.1 ps
-functional FF     +118.2 ps    +10.8 ps    +118.6 ps    +12.7 ps
-shift      SS     +438.3 ps    +33.2 ps    +438.3 ps    +33.2 ps
-shift      TT     +460.4 ps    +22.9 ps    not given    not given
-shift      FF     +472.1 ps    +10.8 ps    +472.1 ps    +12.7 ps
+functional SS     +23.5 ps     +29.1 ps    +46.6 ps     +33.2 ps
+functional TT     +87.1 ps     +21.1 ps    +103.2 ps    +22.9 ps
+functional FF     +109.6 ps    +8.7 ps     +118.2 ps    +10.8 ps
+shift      SS     +150.5 ps    +29.1 ps    +438.3 ps    +33.2 ps
+shift      TT     +447.7 ps    +21.1 ps    +460.4 ps    +22.9 ps
+shift      FF     +461.9 ps    +8.7 ps     +472.1 ps    +10.8 ps
 ========== ====== ============ =========== ============ ===========
 
-The figures of release 1.2 are those of runs 025 and 026, those of release 1.0 of
-run 015. In release 1.0 the shift mode was timed with ``scan_en`` held
-at 1; in release 1.2 ``scan_en`` is timed as an input (Scan, below), and
-none of its paths is the worst of its mode. Release 1.1 (runs 021 and 022)
-gave the same figures as release 1.2 in every row it reported. The hold
-repair of release 1.0 worked to a 15 ps margin, because chip-level flat
-timing of a block read 4 to 6 ps of hold worse than the block alone in this
-flow. The grid ECO of release 1.1 could add no buffer, and the nets that it
-routed again left +10.8 ps at FF, at the scan input of
-``u_tree.g_leaf[2].u_node.g_input[0].u_queue.g_entry[1].stored[209]`` from a
-flip-flop of ``g_run[4].u_unpacker``, still above that loss. The ten worst hold
-paths of release 1.0's FF report end at flip-flops, none at a memory pin, so
-none of them rests on the memories' typical-only views. They run between
-registers of different units, as scan chain hops into the scan input do.
+The figures of release 1.3 are those of run 037, those of release 1.2 of runs
+025 and 026. In both, ``scan_en`` is timed in shift as an input (Scan,
+below). The worst setup of release 1.3 ends at a memory input of
+``g_pair[2]``, whose view is typical only.
+
+The hold repair works to a 15 ps margin on the flow's extraction, because
+chip-level flat timing of a block read 4 to 6 ps of hold worse than the
+block alone in this flow. Between registers the worst hold at FF is
++14.7 ps. Five input paths from ``rd_ret_data`` to the reader's return
+entries stay at +8.7 to +10.0 ps at FF; they are timed against the port
+budget, whose minimum input delay is 0, and the flow read them above its
+margin. A chip that times the block flat must check these inputs with its
+own clock arrivals at the ``rd_ret_*`` sources.
 
 Power
 -----
 
-Power was computed at the typical corner (0.70 V) on the final netlist with
-extracted wires. Full load is the sustained workload of the testbench, and
-idle is its idle run, with no job queued and quiet registers. Glitch power
-is left out, because the activity comes from a simulation without cell
-delays.
+Power was computed on the final netlist with extracted wires, at the slow
+corner (SS, 0.63 V, 100 C), where the idle target is judged, and at the
+typical corner (TT, 0.70 V, 25 C). Full load is the sustained workload of
+the testbench, and idle is its idle run, with no job queued and quiet
+registers. Glitch power is left out, because the activity comes from a
+simulation without cell delays. The memories have a typical view only, which
+serves at both corners.
 
 =================================== ============= ================= ==========
 part                                full load     idle              run
 =================================== ============= ================= ==========
-standard cells                      25.502 mW     2.713 mW (10.6 %) 015
-memories, typical view (estimate)   51.158 mW     2.320 mW          015
-sum of the two (estimate)           76.660 mW     5.033 mW          015
-total in the sign-off (estimate)    102.3 mW                        015
+standard cells, SS                  20.622 mW     3.043 mW (14.8 %) 037
+standard cells, TT                  24.656 mW     2.629 mW (10.7 %) 037
+memories, typical view (estimate)   51.146 mW     2.320 mW          037
+total in the sign-off, TT           101.4 mW                        037
+(estimate)
 =================================== ============= ================= ==========
 
-The sign-off adds the 1.5 mW for each memory that the specification assumes
-to the power of the typical memory view. That gives 102.3 mW in total at
-full load (run 015), which is the figure for the power budget of the chip. The
-idle standard-cell power is 10.6 % of full load, against a limit of 15 % (run
-015, ``make idle-power``).
+Leakage at SS is about seven times that at TT, and weighs most at idle, so
+the idle share is larger at SS. The sign-off adds the 1.5 mW for each memory
+that the specification assumes to the power of the typical memory view.
+That gives 101.4 mW in total at full load at TT (run 037), which is the
+figure for the power budget of the chip. The idle standard-cell power is
+14.8 % of full load at SS, against a limit of 15 % (run 037, ``make
+idle-power``).
 
 Resets
 ------
@@ -534,8 +526,9 @@ reset                minimum length           effect seen by the chip
                                               descriptor, and the write path drops a block
                                               that the reset cut. The registers and
                                               ``reg_clk`` run on.
-``reg_rst_n`` alone  8 ``core_clk`` cycles    ``CTRL``, ``EVENTS``, ``SCORE`` and the
-                                              AXI4-Lite channels return to reset, and an
+``reg_rst_n`` alone  8 ``core_clk`` cycles    ``CTRL``, ``EVENTS``, ``SCORE``, the
+                                              ``STATUS`` tag and the AXI4-Lite channels
+                                              return to reset, and an
                                               access in progress is lost. A running job
                                               continues, and ``reg_clk`` keeps its 2.0 ns
                                               period.
@@ -560,7 +553,7 @@ requirement on the DRAM buffer of the chip, and it must hold across a reset of
 the block.
 
 The four-state reset simulation of the final netlist found no unknown output
-after reset in 4,131 cycles (run 015).
+after reset in 4,131 cycles (run 037).
 
 Scan
 ----
@@ -580,7 +573,7 @@ the other 13                 1,799              inverted
 ============================ ================== =====================
 
 The chains hold 28,781 flip-flops in all, as traced in the final netlist of
-run 015. The
+run 037. The
 four reset synchronizer flip-flops are on no chain. The memories have no test
 logic, and their contents can change during shift, because they
 are clocked and their enables follow the shifted flip-flops.
@@ -588,56 +581,36 @@ are clocked and their enables follow the shifted flip-flops.
 In shift each port has a budget of 4.0 ns at the 10 ns period. The shift
 simulation of the final netlist passed a random pattern through all 16 chains
 at 100 MHz, with both resets released and the functional inputs idle (run
-015).
+037).
 
 ``scan_en`` is held at 0 in the functional mode. In shift it is an input of
 the shift budget, 4.0 ns late and 0 ns early against ``core_clk``, like
-``scan_in``, and the signed-off shift constraints of release 1.2 hold no case
-value on it. It drives a tree of 1,607 buffers and inverters to the 28,781
-scan flip-flop enables, the 232 clock gate test enables and the 16
-``scan_out`` gates (release 1.0 final database, run 023), and the port drives the
-tree's first inverter alone.
+``scan_in``, and the shift constraints hold no case value on it. The port
+drives one buffer, which drives a tree of 1,621 buffers and inverters to the
+28,781 scan flip-flop enables, the 232 clock gate test enables and the 16
+``scan_out`` gates (run 037). A stage of the flow puts delays ahead of the
+enables whose hold from ``scan_en`` was short, 238 buffers on 76 enables,
+as the plan's scan section describes.
 
-In releases 1.0 and 1.1 one enable, ``u_scorer.next_range[4]``, hung on the
-port net beside that inverter and missed hold when ``scan_en`` was timed
-(-51.9 ps at SS and -41.5 ps at FF in the sign-off's timing, run 020), so
-those releases were signed off with ``scan_en`` held at 1 in shift. The ECO
-of release 1.2 moved that enable onto ``net856``, a net of the tree with the
-true polarity 0.58 um from it, and routed again only the port net and
-``net856``; no cell was added (runs 023 and 025). The plan's scan section
-gives the cause.
-
-The sign-off's timing of release 1.2, with its extraction, gave this worst
-slack from ``scan_en`` (runs 025 and 026):
+The sign-off's timing lists no ``scan_en`` path among the worst hold paths of
+the shift mode at any corner (run 037). ``make scan-en-timing``, with the
+flow's extraction, gave this worst slack from ``scan_en`` on the same layout:
 
 =============================== ========== ========== ========== ========== ========== ==========
 endpoints                       setup, SS  hold, SS   setup, TT  hold, TT   setup, FF  hold, FF
 =============================== ========== ========== ========== ========== ========== ==========
-scan flip-flop and clock gate   +4429 ps   +81.7 ps   +4913 ps   +41.4 ps   +5179 ps   +17.7 ps
-test enables
-the moved enable                +5497 ps   +210.4 ps  +5661 ps   +124.6 ps  +5755 ps   +75.6 ps
-``scan_out``                    +539 ps               +982 ps               +1225 ps
+scan flip-flop enables          +4254 ps   +69.6 ps   +4804 ps   +39.4 ps   +5113 ps   +14.2 ps
+clock gate test enables         +4218 ps   +330.1 ps  +4762 ps   +220.8 ps  +5060 ps   +153.3 ps
+``scan_out``                    +71.4 ps   +379.0 ps  +671.6 ps  +263.3 ps  +999.4 ps  +194.9 ps
 =============================== ========== ========== ========== ========== ========== ==========
-
-The worst hold is at ``g_run[4].u_unpacker.g_token[0].stored[89]`` at each
-corner and the worst setup at the test enable of
-``g_run[3].u_unpacker.g_entry[7].u_entry_gate``. ``make scan-en-timing``
-gave the same picture with the flow's extraction on the first trial of the
-ECO, whose port net took another route (run 023): worst hold +90.3, +47.0
-and +40.3 ps at SS, TT and FF.
 
 The test controller of the chip therefore has to meet the shift budget of
 ``scan_en`` and nothing more: counted from the mean arrival of ``core_clk``
-at the block's registers (294 ps after the ``core_clk`` pin at SS),
+at the block's registers (261 ps after the ``core_clk`` pin at SS),
 ``scan_en`` changes no earlier than the rising ``core_clk`` edge and settles
 no later than 4.0 ns after it, as ``scan_in`` does, and ``scan_out`` is valid
 within the same 4.0 ns output budget. The block places no further hold or
 settling requirement on ``scan_en``.
-
-Releases 1.0 and 1.1 were signed off with ``scan_en`` held at 1 in shift,
-and their views left the test controller a hold and settling requirement on
-``scan_en`` that the block caused. A chip on the views of release 1.2 has
-none of it.
 
 Capture with ``scan_en`` low at 1.0 GHz is covered by the functional timing.
 No test patterns or fault coverage come with the block.
@@ -652,42 +625,38 @@ assumed. The figures that rest on them are estimates.
 ======================================= ================ ========================== =========
 figure                                  value            rests on                   run
 ======================================= ================ ========================== =========
-slack of the memory paths               at least +46.0   typical-only views,        015
-                                        ps setup, +12.7  derated by 10 %
+slack of the memory paths               at least +23.5   typical-only views,        037
+                                        ps setup, +8.7   derated by 10 %
                                         ps hold
-``core_clk`` skew with the memories     67.7 ps          internal clock delay of    015
+``core_clk`` skew with the memories     70.0 ps          internal clock delay of    037
                                                          50 ps (256x64) and 80 ps
                                                          (64x256)
-``min_clock_tree_path``, slow model     163.76 ps        a memory clock pin         026 views
-memory power at full load               77.4 mW          typical view, 1.5 mW for   015
+``min_clock_tree_path``, slow model     164.41 ps        a memory clock pin         037 views
+memory power at full load               77.1 mW          typical view, 1.5 mW for   037
                                                          each memory
-total power at full load                102.3 mW         memory power               015
-static drop                             2.80 % VDD,      bump array, memory power   020
-                                        2.68 % VSS
-DRC and LVS                             passed           memories as their LEF pins 015
+total power at full load                101.4 mW         memory power               037
+static drop                             2.78 % VDD,      bump array, memory power   037
+                                        2.66 % VSS
+DRC and LVS                             passed           memories as their LEF pins 037
 ======================================= ================ ========================== =========
 
 These points were not checked:
 
 * The design rule deck of the sign-off runs on a draw of 157 of the 784
-  windows of the die. Fourteen draws were run on the release 1.2 layout, the
-  release run's and seeds 1 to 13 (runs 026 and 027), which together cover
-  473 windows (60.3 % of the die), the windows of the fourteen draws of
-  release 1.0 (runs 018 and 019), with no judged marker. The draws only pick
+  windows of the die, and no further draws were run on the release 1.3
+  layout (run 037), which differs in every window from that of releases 1.0
+  to 1.2, whose fourteen draws covered 473 windows. The draws only pick
   windows that hold standard cells, so the windows over the macros alone
   were never checked. The markers of the rules that stock blocks also break
-  were not judged. In release 1.2 they are 64,593 in the release run's draw,
-  against 108,347 in release 1.0, and most lie in the standard cells, on the
-  router's V5 vias and on the grid's V7 cuts (runs 020 and 027).
+  were not judged: 61,801 in the draw of run 037, against 64,593 in the
+  release run of 1.2 and 108,347 in release 1.0.
 * The kit has no LVS deck. The LVS check traced the metal and vias of the GDS
-  to the cell pins and extracted no device (run 015).
-* The equivalence checks held ``scan_en`` at 0 (runs 015, 021, 024 and
-  026).
+  to the cell pins and extracted no device (run 037).
+* The equivalence checks held ``scan_en`` at 0 (runs 015 to 037).
 * The sign-off's check of the final netlist against the RTL proves all its
-  compare points but 15 (90,447 or 90,525 in all, as the register count of
-  the check varies between runs). The other 15, the register
-  ``u_reader.a_base``, rest on 64 random runs of 20,000 cycles (runs 015,
-  017, 019, 021, 022, 025 and 026). The project's own equivalence run of the placed netlist (``make eq-place``,
+  compare points but 15 (90,525 in run 037). The other 15, the register
+  ``u_reader.a_base``, rest on random runs of 20,000 cycles (runs 015 to
+  037). The project's own equivalence run of the placed netlist (``make eq-place``,
   before the clock tree and the hold ECO) proves the netlist equal to the RTL
   at its 435 outputs and 3,630 memory pins with the registers free, so it
   covers what ``u_reader.a_base`` drives, but it does not prove that
@@ -695,6 +664,6 @@ These points were not checked:
   the Design tools notes, section Log excerpts).
 * Scan shift and capture are timed and the shift simulated, but no test
   pattern was generated or run, and no fault coverage was measured.
-* The drop was analysed at the typical corner only (runs 015 and 020).
+* The drop was analysed at the typical corner only (run 037).
 * The hand-off views are written and checked by ``make signoff`` after the
   sign-off run, and the sign-off itself does not read them.

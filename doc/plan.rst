@@ -487,11 +487,13 @@ rule on the via's edges: a via passes when one edge, or two opposite edges,
 lie on edges of the metal above, and fails when three or four do. From V4 up
 it tests only the vertical edges, which lie across a vertical strap (M5, M7)
 but along a horizontal one (M6, M8), so a V5 or V7 cut passes only where the
-M6 or M8 shape ends on it. Release 1.1 redraws the grid's vias to these rules
-with the strap widths unchanged:
+M6 or M8 shape ends on it. The grid stage (``flow/grid.tcl``), the last of
+the flow, redraws the vias of the grid generator to these rules on the routed
+database, with the strap widths unchanged, and routes again the signal nets
+near the new shapes:
 
 ===== ======================================== ==============================================
-via   release 1.0                              release 1.1
+via   grid generator                           grid stage
 ===== ======================================== ==============================================
 V2    three 0.018 um cuts under a 0.090 um     the two outer cuts, each on an edge of the pad
       M3 pad
@@ -510,7 +512,7 @@ either side of it, 5.4 um apart, through a segment that runs from the inner
 edge of one to the inner edge of the other and ends on a V5 bar in each. An
 M6 row that reached the die edge keeps a stub from its edge pin to the outer
 M5 strap. Every M5 strap keeps one V5 bar at each M6 row, 0.28 times the cut
-area of release 1.0. A bar of the full 0.288 um would lie on the segment's
+area of the generator's. A bar of the full 0.288 um would lie on the segment's
 long sides as well as its end, which the deck fails. The V6 bars have 2.4
 times the cut area of the cut arrays, and V2 keeps two thirds of its cuts.
 
@@ -543,9 +545,11 @@ still took five to six buffer levels. Two more changes closed the rest (run
   37.5 ps, which takes a level out of the larger gated branches. The
   sign-off limit on clock slew is 60 ps at the typical corner.
 
-The routed tree of run 015 reaches its latest register after 346.2 ps from
-the clock source, through the driving cell that the constraints put on
-``core_clk``, and after 321.1 ps from the pin.
+Leaf clusters hold at most 32 sinks within 60 um. With 64 sinks within 80 um
+the latest register of the release 1.3 placement was reached 1.9 ps over the
+limit (run 036). The routed tree of run 037 reaches its latest register after
+343.3 ps from the clock source, through the driving cell that the constraints
+put on ``core_clk``, and after 318.8 ps from the pin.
 
 Macro clock pins are clocked earlier than the flip-flops beside them by their
 internal clock delay (50 ps for 256x64, 80 ps for 64x256), so skew counted
@@ -554,8 +558,24 @@ late in the tree, so each memory gets a copy of that gate beside its clock pin,
 with the same enable, and the copy takes the tap of the ungated tree that
 brings the pin closest to the mean register arrival less the internal delay.
 ``reg_clk`` reaches the register block at the north edge within 420 ps. The
-``axi_phase`` flip-flop is placed at its pin, because its 0.80 ns budget
-leaves about 170 ps.
+placement stage puts the ``axi_phase`` flip-flop, and the inverter after its
+inverting output, beside the port's buffer at the pin, because its 0.80 ns
+budget leaves about 170 ps.
+
+Leakage and idle power
+----------------------
+
+Idle power is judged at the slow corner (SS, 0.63 V, 100 C), where leakage is
+about seven times that at the typical corner and weighs most in the idle
+run: the ungated part of the tree, the clock gates and leakage are nearly all
+of the idle power. The clock cells stay SLVT for the insertion limit, and
+timing repair draws SLVT and LVT data cells where it needs them. After
+routing the ECO stage gives the setup slack above 15 ps back to leakage:
+data cells of LVT and SLVT take RVT, and the SLVT cells left take LVT, in
+batches by the slack at their output. A change of threshold keeps the
+cell's pins and wires. In run 037 it swapped 10,773 cells, and the idle
+power at SS is 14.8% of full load, where the same tree without the recovery
+gave 15.8% (run 036).
 
 Scan
 ----
@@ -574,46 +594,25 @@ reaches 28,781 scan flip-flop enables, 232 clock-gate test enables and the
 The ``scan_en`` port and its tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the layouts of releases 1.0 and 1.1 the ``scan_en`` port net drove two
-cells: the tree's first inverter (``rebuffer905``, INVx4, 30 um from the pin)
-and one scan flip-flop enable, ``u_scorer.next_range[4]`` (SDFHx1, 1 um from
-the pin). That enable missed hold by 52 ps at SS in the sign-off's timing,
-and the pin failed the sign-off's rule that every port meets a buffer, so
-both releases were signed off with ``scan_en`` held at 1 in shift. The port
-net's loads were read by query (``scripts/scan_en_loads.tcl``) in each stage
-database of the release 1.0 flow:
+The ports are buffered at placement with the ``scan_en`` case value lifted,
+as design repair is, since the buffering passes over an input held at a
+constant. Placement ends with the check of ``scripts/check_port_buffers.tcl``:
+each input port net with loads, clocks aside, drives exactly one buffer or
+inverter. Port buffering and repair skip clock nets, so ``core_clk`` is
+checked by the same script after the tree, where it must drive the trunk's
+first buffer alone.
 
-- floorplan and supply grid: the port net drives all 28,995 enables,
-  since synthesis builds no tree,
-- global placement: timing-driven placement repairs the design and builds the
-  tree, and leaves the one enable nearest the pin on the port net beside the
-  tree's first inverter. From this stage on the port net has these two loads
-  and no other,
-- placement: the port buffering inserts a buffer on 443 inputs, but not on
-  ``scan_en``. The functional constraints hold ``scan_en`` at 0, and the
-  buffering passes over an input held at a constant. Run on the global
-  placement database with the case value lifted, the same command buffers
-  ``scan_en`` too (444 inputs), and the port net then drives that buffer
-  alone,
-- clock tree, route and final stage: unchanged; design repair runs with the
-  case value lifted, but it only sizes and buffers for slew, capacitance and
-  fanout, and one SDFHx1 enable near the pin breaks none of them.
-
-So the miss came from two steps: the tree built by placement's repair left
-one load on the driver net, and the port buffering, run with ``scan_en``
-held constant, skipped the one input that needed it.
-
-Fix for the next full layout: run the port buffering with the ``scan_en``
-case value lifted, as design repair already is, and end the placement stage
-with a check that every input port net with loads drives exactly one cell, a
-buffer or an inverter. The 1.0 flow scripts stay as they are, so that the
-flow still rebuilds the release 1.0 database.
-
-Release 1.2 fixes the released layout as a metal-only ECO (``eco/scan_en.tcl``):
-the enable moves onto an existing net of the tree with the true polarity,
-chosen by a query of its distance and arrival at SS, TT and FF, and only the
-port net and that net are routed again. The port net then drives the tree's
-first inverter alone, and ``scan_en`` is timed in shift with no case value.
+In shift, ``scan_en`` is an input of the shift budget with no case value.
+The tree stage repairs hold with the functional constraints, in which
+``scan_en`` is held at 0, so the enables nearest the port on the tree built
+by design repair are never repaired there. A stage of its own after the
+tree (``flow/scan_en_hold.tcl``) reads the shift constraints alone and puts
+BUFx2 delays ahead of each scan flip-flop or clock-gate enable whose hold
+slack from ``scan_en`` lies under 35 ps at SS or FF on the placement
+estimate, one buffer for each 10 ps short. The routed wires took up to 18 ps
+of an aim of 20 ps (run 036). Repair over the whole shift mode
+would work on the tree's high-fanout nets and delay thousands of enables that
+have no miss. The delays count as hold buffers.
 
 Eight-run block ``cme8``
 ------------------------
@@ -623,32 +622,19 @@ the requirements plan, as a second hard block for a controller that merges
 wider tiers. Its design description ``designs/cme8.json`` gives the define
 ``CME_RUNS = 8`` to the RTL and to the testbench, so neither overrides a
 parameter and the RTL's default stays 6. Ports, clocks, modes, port budgets
-and constraints are those of ``cme``. Release 1.2 of ``cme`` stays the current
-release, and its databases must rebuild bit for bit from the same commit.
+and constraints are those of ``cme``.
 
 Configurations in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make CONFIG=cme8`` builds the eight-run block in ``build/cme8/flow``, with
 its own sign-off configuration ``signoff/cme8.toml``; ``CONFIG=cme`` is the
-default. The stages are shared, and a stage that differs reads the
-configuration:
-
-==================================== ============================ ===============================
-setting                              ``cme``                      ``cme8``
-==================================== ============================ ===============================
-outline                              derived from the netlist     frozen at 299.808 x 299.970 um
-port buffering at placement          ``scan_en`` held at 0        ``scan_en`` case value lifted
-input port check after placement     not run                      every non-clock input
-``core_clk`` port check after tree   not run                      drives the trunk's first buffer
-tree settings of its own             none                         ``flow/cme8/`` (none yet)
-shift constraints                    with the ``scan_en`` case    without it
-                                     file (1.0 and 1.1)
-==================================== ============================ ===============================
-
-The ``cme`` column keeps the release 1.0 flow, so the port fix of the
-``scan_en`` section does not reach the released layouts, whose databases
-rebuild unchanged.
+default. Both configurations run the same stages with the same settings, and
+only the outline differs: 270.216 x 270.270 um for ``cme`` and
+299.808 x 299.970 um for ``cme8``, each frozen. A configuration may hold tree
+settings of its own in ``flow/CONFIG/6_cts.tcl``. ``cme8`` keeps leaf
+clusters of 64 sinks within 80 um there, since those of ``cme`` took its tree
+to 408.8 ps and 80.5 ps of skew (run 036).
 
 Planned size
 ~~~~~~~~~~~~
@@ -766,4 +752,4 @@ input port net with loads, clocks aside, drives exactly one buffer or
 inverter. Port buffering and repair skip clock nets, so ``core_clk`` is
 checked by the same script after the tree, where it must drive the trunk's
 first buffer alone. In shift, ``scan_en`` is an input of the shift budget
-with no case value from the first layout on.
+with no case value, and its hold is repaired as in ``cme``.

@@ -9,6 +9,71 @@ The README gives the current release and its targets.
 .. contents::
    :local:
 
+Release 1.3
+-----------
+
+Commit
+   ``ba7e0db`` (the layout; records and documents follow it).
+
+Change
+   The reader loads its read request port register only while the port is
+   empty, so a taken request leaves ``rd_req_valid`` low for the next cycle
+   and requests leave at most one every second cycle whatever
+   ``rd_req_ready`` did before (``rtl/cme_reader.sv``). The testbench fails
+   on two requests accepted at consecutive edges, and ``test=backpressure``
+   holds ``rd_req_ready`` low under record-block requests.
+
+   The block is laid out again from the RTL rather than by an ECO. The flow
+   differs from that of release 1.0 in these steps:
+
+   - the ports are buffered with the ``scan_en`` case value lifted, and
+     placement and the tree stage check that each input port drives one
+     buffer,
+   - placement puts the ``axi_phase`` flip-flop beside its pin,
+   - a stage after the tree puts delays ahead of the ``scan_en`` enables
+     under 35 ps of hold in shift,
+   - the tree's leaf clusters hold 32 sinks within 60 um,
+   - the ECO stage gives setup slack above 15 ps back to leakage by
+     threshold swaps before hold repair,
+   - the grid via redraw of release 1.1 is the flow's last stage.
+
+   The outline is that of release 1.0, frozen. Five pins moved along their
+   edge: ``axi_phase``, ``core_rst_n`` and ``reg_rst_n`` on the north edge,
+   ``scan_en`` and ``scan_out`` on the south edge; the integration notes give
+   the positions. ``signoff/cme.toml`` judges
+   the final layout with no case value on ``scan_en`` in shift. The own
+   checks add the SLVT and hold-buffer shares, and idle power is judged at
+   SS. The ECO scripts of releases 1.1 and 1.2 leave the build and run at
+   commit ``67948d5``.
+
+Sign-off
+   ``signoff/cme.toml`` includes the locked limits. ``make signoff`` runs it
+   with the release bars, and the own checks on the final database.
+
+Runs
+   - Run 036: the test of the mend, the trials of the tree and of the
+     leakage recovery, and a first whole sign-off of an earlier layout,
+     which passed with +3.0 ps of hold at FF on ``scan_en`` and was not
+     taken.
+   - Run 037: the whole sign-off with ``--record`` at ``ba7e0db`` gave
+     ``SIGNOFF PASS cme: 28 passed`` and wrote the record; setup +23.5 ps at
+     SS, hold +8.7 ps at FF, drop 2.78 %, 61,801 stock markers. Every own
+     check passed but the hand-off check, whose slow model gives a minimum
+     period 0.12 ps above flat timing, against 0.1 ps.
+   - Not run: ``make signoff`` with the release bars from a clean clone.
+
+Closed
+   Read requests two cycles apart after a stall; idle power judged at SS;
+   own checks that fail on the SLVT and hold-buffer shares; the
+   ``axi_phase`` flip-flop placed at its pin; the port fix of the plan's
+   scan section in the layout.
+
+Open
+   Hold at FF on five ``rd_ret_data`` input paths is +8.7 to +10.0 ps, under
+   the plan's +10 ps for the chip's flat timing; the slow model's minimum
+   period is 0.12 ps from flat timing against the hand-off check's 0.1 ps.
+   Both stand in the pending list.
+
 Release 1.2
 -----------
 
@@ -90,6 +155,11 @@ Found after the release
    interface promises full rate (run 035, ``make full-rate-refill``). The
    RTL of every release has it. It stands in the pending list as
    ``full_rate_refill``.
+
+   After ``rd_req_ready`` had held a read request low, the reader offered
+   the next request at once, so two requests were accepted at consecutive
+   edges, against the interface's one every second cycle. The RTL of
+   releases 1.0 to 1.2 has it; release 1.3 mends it.
 
 Release 1.1
 -----------

@@ -85,6 +85,12 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 035  ``cme8`` bench:           8657945  RTL bench  rate 1000
      survivors, refill miss,
      seeds
+036  release 1.3 layout and    19b9f98  sign-off   +22.6       0    +3.0     0     0 judged     42,422
+     trials, first whole                                            (shift)
+     sign-off, not taken
+037  release 1.3 whole         ba7e0db  sign-off   +23.5       0    +8.7     0     0 judged     42,414
+     sign-off with record,
+     SIGNOFF PASS
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire
