@@ -7,8 +7,9 @@ signed off as one flat ASAP7 level at 1.0 GHz. The layout holds 125,856
 placed cells (tap and filler cells aside) and 18 SRAM macros in a square
 outline. Release 1.3 is the current release, and this document describes its
 views. It was laid out from the RTL with the read request mend by the flow
-at commit ``ba7e0db`` and signed off by the whole sign-off of run 037, which
-wrote its record. Releases 1.0 to 1.2 shared one placement; 1.1 and 1.2 were
+of commit ``ba7e0db``, signed off by the whole sign-off of run 037, which
+wrote its record, and released by run 038 from a clean clone of commit
+``28fb939``. Releases 1.0 to 1.2 shared one placement; 1.1 and 1.2 were
 metal-only ECOs on the database of 1.0. The Jeonju-CME release notes give
 each release's changes and runs. The ports and registers are specified in
 the Jeonju-CME interface, and the inside of the block in the Jeonju-CME

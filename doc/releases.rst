@@ -13,7 +13,7 @@ Release 1.3
 -----------
 
 Commit
-   ``ba7e0db`` (the layout; records and documents follow it).
+   ``28fb939``; the flow of the layout is that of ``ba7e0db``.
 
 Change
    The reader loads its read request port register only while the port is
@@ -60,7 +60,12 @@ Runs
      SS, hold +8.7 ps at FF, drop 2.78 %, 61,801 stock markers. Every own
      check passed but the hand-off check, whose slow model gives a minimum
      period 0.12 ps above flat timing, against 0.1 ps.
-   - Not run: ``make signoff`` with the release bars from a clean clone.
+   - Run 038, the release run: ``make signoff`` from a clean clone of
+     ``28fb939`` with an empty build folder rebuilt the final DEF of run 037
+     (``01353eb7...``) and gave ``SIGNOFF PASS cme: 28 passed`` with
+     ``release: true``, nothing unrun and the record's 20 figures within it.
+     The lock check found nothing to compare in the clone and was not
+     applicable. ``make signoff`` ended in FAIL on the same hand-off item.
 
 Closed
    Read requests two cycles apart after a stall; idle power judged at SS;

@@ -80,6 +80,14 @@ them above its 15 ps margin, since it times the port budget against the
 mean clock arrival with both corners loaded. It stands in the pending list
 as ``hold_margin_ports``.
 
+The share check was seen to fail on three bad inputs, each in a scratch
+folder: the tree stage's database read against the later stages' reports
+(10,476 hold buffers, fewer than the reports' 21,652), the final database
+with 45,000 RVT cells swapped to SLVT (38.7 %, above 32 %), and the final
+database with 4,346 further buffers named as hold buffers (11.1 %, not under
+10 %). The idle power check failed on a real input, the layout without
+leakage recovery (15.8 %, run 036).
+
 ``make full-rate-refill`` on the mended RTL at six runs still fails for
 seeds 2, 4, 6 and 7 of 1 to 8, as on the RTL before the mend (run 035); it
 was not run at eight runs.

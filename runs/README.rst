@@ -91,6 +91,9 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 037  release 1.3 whole         ba7e0db  sign-off   +23.5       0    +8.7     0     0 judged     42,414
      sign-off with record,
      SIGNOFF PASS
+038  release 1.3, release      28fb939  sign-off   +23.5       0    +8.7     0     0 judged     42,414
+     bars, clean clone,
+     SIGNOFF PASS
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

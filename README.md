@@ -10,90 +10,103 @@ It is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros, delivered to the
 chip as a hard block. The same RTL at a fan-in of eight runs, with 22 macros,
 is the block `cme8`, which is under work.
 
-![routed layout of release 1.2, run 026](runs/026-final.png)
+![routed layout of release 1.3, run 037](runs/037-final.png)
 
-## Current release: 1.2
+## Current release: 1.3
 
-Release 1.2 is commit `4a47f0a`, signed off by its release run, `make
-signoff` with the release bars from a clean clone of that commit with an
-empty build folder (run 026: `SIGNOFF PASS cme_scan`, every own check and
-the hand-off check passing); run 025 wrote its record. It is a metal-only
-ECO on the final database of release 1.1: one scan flip-flop enable moves
-from the `scan_en` port net onto a net of the port's buffer tree, so that
-`scan_en` is timed in shift with no case value. The RTL is that of release
-1.0. The release notes ([doc/releases.rst](doc/releases.rst)) give each
-release's commit, changes, runs and what it closed; `make signoff-1.1` and
-`make signoff-1.0` judge the earlier releases again.
-
-The layout is built in three steps, each from the one before: the flow of
-release 1.0 (`make final`), the grid ECO of release 1.1 (`make grid-eco`) and
-the `scan_en` ECO of release 1.2 (`make scan-en-eco`).
+Release 1.3 is commit `28fb939`. Its layout is built by `make final` from
+the flow of commit `ba7e0db`. Run 037, `make signoff SIGNOFF_BARS=
+SIGNOFF_ARGS=--record`, gave `SIGNOFF PASS cme: 28 passed` and wrote the
+record of `runs/signoff.csv`. The release run (038), `make signoff` with the
+release bars from a clean clone of `28fb939` with an empty build folder,
+rebuilt the same final DEF and gave `SIGNOFF PASS cme: 28 passed` with
+`release: true`, nothing left unrun and every figure within its record.
+Every own check passed in both runs but the hand-off check, which missed one
+item by 0.02 ps (What is open), so `make signoff` itself ends in FAIL.
+Against release 1.2 it mends the read request port, which accepted two
+requests at consecutive edges after `rd_req_ready` had held one, and it is a
+new layout rather than an ECO: the `scan_en` port fix and a hold stage for
+`scan_en` in shift, the `axi_phase` flip-flop placed at its pin, the grid
+vias of release 1.1 as a stage of the flow, and a leakage recovery for the
+idle power at SS. The release notes ([doc/releases.rst](doc/releases.rst))
+give each release's commit, changes, runs and what it closed.
 
 ## Targets
 
-| target | limit | release 1.2 (current) | release 1.0 |
-|---|---|---|---|
-| setup and hold, both modes, slow, typical and fast corners, 5% OCV | no negative slack | setup +46.6 ps (SS), hold +10.8 ps (FF) (025, 026) | setup +46.0 ps (SS), hold +12.7 ps (FF) (015, 017) |
-| `scan_en` in shift, as an input of the shift budget | no negative slack | timed with no case value: hold +81.7 ps (SS), +41.4 ps (TT), +17.7 ps (FF); setup +4,428.8 ps (SS) (025, 026) | held at 1 by a case value; -51.9 ps hold (SS) without it (020) |
-| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 (025, 026) | 1001 (015, 017) |
-| die area (goal of the frozen outline) | at most 73,032 um2 | 73,031 um2 (270.216 x 270.270 um), frozen | 73,031 um2 (015, 017) |
-| utilization at the floorplan, aspect | 54%, at most 1.3 | as 1.0, cells frozen | 54.00%, 1.000 (015, 017) |
-| flops behind clock gates | at least 90% | as 1.0, cells frozen | 99.8% of 28,785 (015, 017) |
-| SLVT cells | at most 32% | as 1.0, cells frozen | 3.4% of 125,856 (015, 017) |
-| `core_clk` skew with macro clock delay | 80 ps | 68.1 ps (026) | 67.7 ps (015, 017) |
-| insertion delay, `core_clk` | 350 ps | 345.4 ps from the source, 320.7 ps from the pin (026) | 346.2 ps from the source, 321.1 ps from the pin (015, 017) |
-| insertion delay, `reg_clk` | 420 ps | 315.9 ps from the source, 291.2 ps from the pin (026) | 316.6 ps from the source, 291.5 ps from the pin (015, 017) |
-| hold buffers | under 10% of cell area | as 1.0, cells frozen | 9.2% (1,811.6 of 19,596.2 um2) (015, 017) |
-| idle standard-cell power | at most 15% of full load | 10.6% (2.710 of 25.507 mW) (026) | 10.6% (2.713 of 25.502 mW) (015, 017) |
-| static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.80% VDD, 2.68% VSS (025, 026) | 2.41% VDD, 2.23% VSS (015, 017) |
-| planned size | about 89,300 cells, 28,800 flops (corrected; first estimate about 48,000) | as 1.0, cells frozen | 89,285 cells, 28,785 flops in synthesis (015, 017) |
-| design rules | no marker outside the kit's stock classes | 0 judged in each of fourteen draws, 473 of 784 windows, the windows of the 1.0 draws; 64,593 stock markers in the release run's draw (025, 026, 027) | 0 judged in each of fourteen draws, 473 of 784 windows; 108,347 stock markers in the release run's draw (017, 018, 019) |
+Every target is held at SS, 0.63 V, 100 C with OCV, and hold also at FF.
 
-Figures name their runs. The skew, insertion, gated share, hold buffer, SLVT,
-utilization and idle power figures come from the project's own scripts and
-the flow's reports; timing, rate, drop, size and design rules come from the
-sign-off. Insertion delay is given from the clock source, through the driving
-cell that the constraints put on `core_clk`, and from the pin, where the
-chip's tree balances to it; the limit is held against the larger figure.
-"Cells frozen" marks a figure of the cells alone, which the ECOs cannot
-change and the frozen check holds. Release 1.1 (runs 021 and 022) gave the
-same figures as release 1.2 in every row but `scan_en`, which it held at 1
-in shift, and the design rule draws (ten draws, 449 windows); release 1.2 moved one load and routed two nets again.
+| target | limit | release 1.3 (current) | release 1.2 |
+|---|---|---|---|
+| setup and hold, both modes, slow, typical and fast corners, 5% OCV | no negative slack; hold at FF at least +10 ps for the chip's flat timing | setup +23.5 ps (SS), shift +150.5 ps (SS); hold +8.7 ps (FF) on `rd_ret_data` input paths, +14.7 ps (FF) between registers; under the +10 ps on five input paths (037) | setup +46.6 ps (SS), hold +10.8 ps (FF) (025, 026) |
+| `scan_en` in shift, as an input of the shift budget | no negative slack | timed with no case value; the sign-off lists no `scan_en` path among its worst hold paths; on the flow's extraction, enable hold +69.6 / +39.4 / +14.2 ps at SS / TT / FF and setup to `scan_out` +71.4 ps at SS (037) | hold +17.7 ps (FF) (025, 026) |
+| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 (037) | 1001 (025, 026) |
+| die area (goal of the frozen outline) | at most 73,032 um2 | 73,031 um2 (270.216 x 270.270 um) (037) | 73,031 um2 |
+| utilization at the floorplan, aspect | 54%, at most 1.3 | 54.01%, 1.000, frozen outline (037) | 54.00%, 1.000 (015, 017) |
+| flops behind clock gates | at least 90% | 99.8% of 28,785 (037) | 99.8% of 28,785 (015, 017) |
+| SLVT cells | at most 32% | 2.4% of 124,015 (037) | 3.4% of 125,856 (015, 017) |
+| `core_clk` skew with macro clock delay | 80 ps | 70.0 ps (037) | 68.1 ps (026) |
+| insertion delay, `core_clk` | 350 ps | 343.3 ps from the source, 318.8 ps from the pin (037) | 345.4 ps, 320.7 ps (026) |
+| insertion delay, `reg_clk` | 420 ps | 300.9 ps from the source, 276.4 ps from the pin (037) | 315.9 ps, 291.2 ps (026) |
+| hold buffers | under 10% of cell area | 8.9% (1,729.4 of 19,325.8 um2) (037) | 9.2% (015, 017) |
+| idle standard-cell power at SS | at most 15% of full load | 14.8% (3.043 of 20.622 mW) (037) | not measured at SS |
+| idle standard-cell power at TT, information | | 10.7% (2.629 of 24.656 mW) (037) | 10.6% (2.710 of 25.507 mW) (026) |
+| static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.78% VDD, 2.66% VSS (037) | 2.80% VDD, 2.68% VSS (025, 026) |
+| planned size | about 89,300 cells, 28,800 flops (corrected; first estimate about 48,000) | 90,099 cells in synthesis, 89,792 without buffers and ties, 28,785 flops (037) | 89,285 cells, 28,785 flops (015, 017) |
+| design rules | no marker outside the kit's stock classes | 0 judged on the sign-off's draw of 157 of 784 windows; 61,801 stock markers in it (037) | 0 judged in fourteen draws, 473 of 784 windows; 64,593 stock markers in the release run's draw (025, 026, 027) |
+
+Figures name their runs. The skew, insertion, gated share, hold buffer,
+SLVT, utilization and idle power figures come from the project's own checks
+(`make clock-report`, `make shares`, `make idle-power`, `make
+check-floorplan`), which `make signoff` runs on the final database; timing,
+rate, drop, size and design rules come from the sign-off. Insertion delay is
+given from the clock source, through the driving cell that the constraints
+put on `core_clk`, and from the pin, where the chip's tree balances to it;
+the limit is held against the larger figure. The idle figure at SS is the
+judged one; the typical figure is given as information. Release 1.2 judged
+idle power at TT only.
 
 ## What is open
 
-- The design rule deck ran on 473 of the die's 784 windows of release 1.2
-  in fourteen draws, the windows of the release 1.0 draws (run 027). Only
-  windows with standard cells are drawn, so the windows over the macros
-  alone were never checked. Markers in the kit's stock classes are not
-  judged.
-- 18,924 markers of V7.M8 on the grid's V7 cuts stay in the release run's
-  draw. The kit's V7 cut (0.032 um) is narrower than M8's least width
-  (0.040 um), so no M7 to M8 via can meet the rule.
-- The flow of `cme` still buffers the ports with `scan_en` held constant, so
-  that it rebuilds the released databases (run 032); release 1.2 mends the
-  released layout by ECO. `cme8` takes the fix of the plan's scan section.
-- The sign-off's rtl check rests 15 of its 90,447 to 90,525 compare points
-  (`u_reader.a_base`) on 64 random runs of 20,000 cycles rather than a proof
-  (runs 015 to 026). The project's own equivalence run of the placed netlist
-  proves what that register drives, with the registers free, but not its next
-  state alone (run 020).
-- The register count of the rtl check varies between sign-off runs on the
-  same inputs (28,829 of 28,844 in runs 015, 019, 021 and 022, 28,803 of
-  28,818 in runs 017, 025 and 026); every run passed, and the cause was not
+- Hold at FF on five input paths from `rd_ret_data` to the reader's return
+  entries is +8.7 to +10.0 ps, under the plan's +10 ps for the chip's flat
+  timing by up to 1.3 ps (run 037). These paths are timed against the port
+  budget, whose minimum input delay is 0; paths between registers keep
+  +14.7 ps. The flow's hold repair saw them above its 15 ps margin. It stands
+  in the pending list as `hold_margin_ports`.
+- The hand-off check fails on one item: the slow timing model gives
+  `core_clk` a minimum period 0.12 ps above flat timing, against the check's
+  0.1 ps (run 037). The model is the pessimistic one, and every other item
+  passed. So `make signoff` ends in FAIL although the sign-off passes; the
+  item stands in the pending list as `handoff_min_period`.
+- The register count of the rtl check varied between sign-off runs on the
+  same inputs in releases 1.0 to 1.2 (runs 015 to 026); the cause was not
   looked into.
+- The sign-off's mutants draw caught 26 of 30 (bar 85%) and the control draw
+  18 of 20 (run 037). The survivors change the engine's clock enable, the
+  intake's busy term, a fence hold bit and a table index; no port or stated
+  behaviour of `cme` was shown to reveal them, and no test was added.
+- The design rule deck ran on the sign-off's draw of 157 of the die's 784
+  windows of release 1.3 (run 037); no further draws were made. Only windows
+  with standard cells are drawn, so the windows over the macros alone were
+  never checked. Markers in the kit's stock classes are not judged.
+- The markers of V7.M8 on the grid's V7 cuts stay. The kit's V7 cut
+  (0.032 um) is narrower than M8's least width (0.040 um), so no M7 to M8 via
+  can meet the rule.
+- The sign-off's rtl check rests 15 of its compare points
+  (`u_reader.a_base`) on random runs of 20,000 cycles rather than a proof
+  (runs 015 to 037).
 - A bottom-level job in which every run but one refills at once misses full
   rate by 1 to 9 cycles in 2,176 or 2,432 records, although it meets every
   condition under which the interface promises full rate. The testbench's
   `test=refill` shows it for 4 of 8 seeds at six runs and at eight (`make
-  full-rate-refill`, run 035). The test stays outside the sign-off's list of
-  tests, and the miss stands in the pending list as `full_rate_refill`. The
-  rate of the sustained workload is not affected.
-- The testbench's `+seed`, which the sign-off never gives, drew a job too
-  short for `test=registers` at seed 1 until commit `8657945`;
-  `test=reset_both` did not end at seed 7 with the simulator and was not
-  traced. The simulator and the sign-off's Verilator draw different jobs from
-  one seed (run 035).
+  full-rate-refill`, run 035), and for 4 of 8 seeds (2, 4, 6 and 7) at six
+  runs on the mended RTL (run 037). The test stays outside the sign-off's
+  list of tests, and the miss stands in the pending list as
+  `full_rate_refill`. The rate of the sustained workload is
+  not affected.
+- The testbench's `test=reset_both` did not end at seed 7 with the simulator
+  and was not traced. The simulator and the sign-off's Verilator draw
+  different jobs from one seed (run 035).
 - The memories have typical-only timing views and no layout; memory paths,
   memory power and the drop are estimates.
 - The drop rests on the assumed bump array, a requirement on the chip stated
@@ -101,66 +114,65 @@ in shift, and the design rule draws (ten draws, 449 windows); release 1.2 moved 
 
 Run records are in [runs/](runs/README.rst). Open sign-off items stand in
 [signoff/pending](signoff/pending). Its sign-off rows are those of `cme8`,
-and its own row `full_rate_refill` covers both configurations.
+its own rows `cme8_insertion` and `cme8_idle_power` are those of `cme8`, and
+`full_rate_refill` covers both configurations.
 
 ## Eight-run block `cme8` (under work)
 
 `cme8` is the same RTL at a fan-in of eight runs, with 22 macros, built from
 `designs/cme8.json` and signed off by `signoff/cme8.toml`. Its outline is
-frozen at 299.808 x 299.970 um. It has had a first full pass: synthesis,
-placement, the first clock tree, routing, hold repair and GDS, and a whole
-sign-off run on the routed layout. That run (033) gave `SIGNOFF FAIL cme8`
-with 24 checks passed. The drop, hold in shift and the mutants draw failed on
-items of the pending list. The equivalence check failed only on a pending row
-that no longer had a failure under it, and the record check because no
-record of `cme8` exists yet. Every failing item now stands under `cme8` in
+frozen at 299.808 x 299.970 um. Its first full pass (runs 028 to 033) ended
+in a whole sign-off, `SIGNOFF FAIL cme8` with 24 checks passed, on the RTL
+before the read request mend. The flow of release 1.3 then built a second
+layout from the mended RTL (run 037), with the `scan_en` hold stage, the
+leakage recovery and the grid stage, and with the leaf clusters of the first
+pass (`flow/cme8/6_cts.tcl`). Only the own checks were run on it; it has had
+no sign-off. Every failing item stands under `cme8` in
 [signoff/pending](signoff/pending). Closure and its release follow.
 
-| target | limit | `cme8`, first full pass |
-|---|---|---|
-| setup and hold, both modes, SS, TT and FF, 5% OCV (hold at FF at least +10 ps for the chip's flat timing) | no negative slack | func: setup +60.2 ps (SS), hold +11.4 ps (FF); shift: setup +146.2 ps (SS), hold -37.2 ps (SS), -29.6 ps (TT), -27.6 ps (FF) on one `scan_en` path (033) |
-| `scan_en` in shift, as an input of the shift budget | no negative slack | timed with no case value; the same path misses hold (033) |
-| merge rate, sustained workload with 8 runs | 1000 records per 1000 cycles | 1000 (033) |
-| outline and utilization | 54%, aspect at most 1.3, frozen | 299.808 x 299.970 um (89,933 um2), 53.99%, aspect 1.001, frozen (029) |
-| flops behind clock gates | at least 90% | 99.8% of 36,811 (030) |
-| SLVT cells | at most 32% | 4.9% of 158,519 (030) |
-| `core_clk` skew with macro clock delay | 80 ps | 63.6 ps (030) |
-| insertion delay, `core_clk` | 350 ps | 361.0 ps from the source, 339.6 ps from the pin, missed (030) |
-| insertion delay, `reg_clk` | 420 ps | 341.5 ps from the source, 320.1 ps from the pin (030) |
-| hold buffers | under 10% of cell area | 7.9% (1,972.7 of 25,011 um2 of standard cells, from the flow's reports) (030) |
-| idle standard-cell power | at most 15% of full load | 11.6% (3.344 of 28.706 mW) (031, 033) |
-| static IR drop, assumed M9 bump array of six rows | 3% per rail | 3.68% VDD, 3.13% VSS, missed (033) |
-| planned size | about 114,000 cells, 36,700 flops | 115,354 cells, 36,811 flops; 115,376 with the macros in synthesis (028) |
-| design rules | no marker outside the kit's stock classes | the sign-off's design rule check passed on its draw of windows (033) |
+| target | limit | `cme8`, first full pass | `cme8`, second layout, own checks |
+|---|---|---|---|
+| setup and hold, both modes, SS, TT and FF, 5% OCV (hold at FF at least +10 ps for the chip's flat timing) | no negative slack | func: setup +60.2 ps (SS), hold +11.4 ps (FF); shift: setup +146.2 ps (SS), hold -37.2 ps (SS), -29.6 ps (TT), -27.6 ps (FF) on one `scan_en` path (033) | not signed off |
+| `scan_en` in shift, as an input of the shift budget | no negative slack | the same path misses hold (033) | on the flow's extraction at SS: hold +96.9 ps, setup to `scan_out[12]` -7.5 ps, missed; the check stops at SS, so TT and FF were not read (037) |
+| merge rate, sustained workload with 8 runs | 1000 records per 1000 cycles | 1000 (033) | not run |
+| outline and utilization | 54%, aspect at most 1.3, frozen | 299.808 x 299.970 um (89,933 um2), 53.99%, aspect 1.001 (029) | as the first pass |
+| flops behind clock gates | at least 90% | 99.8% of 36,811 (030) | 99.8% (037) |
+| SLVT cells | at most 32% | 4.9% of 158,519 (030) | 1.9% of 160,737 (037) |
+| `core_clk` skew with macro clock delay | 80 ps | 63.6 ps (030) | 64.0 ps (037) |
+| insertion delay, `core_clk` | 350 ps | 361.0 ps from the source, 339.6 ps from the pin, missed (030) | 375.4 ps, 351.9 ps, missed (037) |
+| insertion delay, `reg_clk` | 420 ps | 341.5 ps, 320.1 ps (030) | 332.4 ps, 308.8 ps (037) |
+| hold buffers | under 10% of cell area | 7.9%, from the flow's reports (030) | 9.6% (2,392.0 of 24,943.7 um2) (037) |
+| idle standard-cell power | at most 15% of full load at SS | 11.6% at TT (031, 033) | 15.4% at SS (3.677 of 23.828 mW), missed; 10.9% at TT (037) |
+| static IR drop, assumed M9 bump array of six rows | 3% per rail | 3.68% VDD, 3.13% VSS, missed (033) | not run |
+| planned size | about 114,000 cells, 36,700 flops | 115,354 cells, 36,811 flops (028) | as the first pass |
+| design rules | no marker outside the kit's stock classes | the sign-off's draw passed (033) | not run |
 
 Figures name their runs (028 size, 029 placement, 030 clock tree, 033 whole
-sign-off and own checks). Insertion is given from the clock source and from
-the pin; the clock report gives each segment of the latest path (run 030).
+sign-off and own checks, 037 own checks of the second layout).
 
 What is open on `cme8`:
 
-- Insertion delay of `core_clk` misses its limit by 11 ps. The first tree's
-  distribution to the gates takes 156.5 ps against the plan's 100 ps. Gate
-  copies and a non-default rule on every level were tried and gained 9 and
-  2 ps (run 030), so the next tree needs a distribution of its own.
-- One scan flip-flop enable sits on the net of the `scan_en` port buffer and
-  misses hold in shift by 27.6 to 37.2 ps (runs 031, 033). The flow repairs
-  hold in the functional mode only. A delay of 21 buffers on the twelve
-  enables below the hold margin passed the sign-off's timing check in a
-  trial (run 034); repair over the whole shift mode took 4,129 buffers.
-- The static drop misses 3% on both rails (run 033). The rows beside column F end
-  0.1 um short of an M5 strap, so their last 5.3 um hang on 0.018 um rails.
-  Fed rail ends brought the sign-off's drop to 3.50% on VDD and 2.80% on
-  VSS in a trial, and twice the M5 straps as well to 3.25% and 2.63%, with
+- Insertion delay of `core_clk` misses its limit by 11 to 25 ps. The first
+  tree's distribution to the gates takes 156.5 ps against the plan's 100 ps.
+  Gate copies and a non-default rule on every level were tried and gained 9
+  and 2 ps (run 030), and the leaf clusters of `cme` made it worse (408.8 ps,
+  run 036), so the next tree needs a distribution of its own.
+- Idle power at SS misses 15% (15.4%, run 037), where the first pass was
+  judged at TT only.
+- `scan_en` to `scan_out[12]` misses setup in shift by 7.5 ps on the flow's
+  extraction (run 037), through a tree of 20 levels built by design repair.
+  Hold in shift is met on the second layout by the `scan_en` hold stage, but
+  has not been judged by the sign-off.
+- The static drop misses 3% on both rails (run 033). The rows beside column
+  F end 0.1 um short of an M5 strap, so their last 5.3 um hang on 0.018 um
+  rails. Fed rail ends brought the sign-off's drop to 3.50% on VDD and 2.80%
+  on VSS in a trial, and twice the M5 straps as well to 3.25% and 2.63%, with
   the fence macros' supply pins then worst (run 034).
 - The sign-off's equivalence check proved all 36,856 registers in run 033,
   where run 031 had counted 36,970 on the same netlist and left 15 reader
   registers undecided. The difference was not looked into.
 - At eight runs the mutants draw catches 25 of 30 (bar 26). The five
   survivors change nothing that a port or a stated behaviour shows (run 035).
-  The control draw passes, 19 of 20 with the tests of commit `24e4622`.
-- The rate figure is exactly 1000 at eight runs (1000.48 before rounding),
-  and the eight-run testbench takes about 30 s of its 40 s budget (run 035).
 - No hand-off views, design rule draws beyond the sign-off's own, or record
   of figures exist for `cme8` yet.
 
@@ -170,8 +182,8 @@ What is open on `cme8`:
   team: outline, pins and layers, supply and the assumed bump array, clocks and
   balancing, port budgets, resets, scan, power, the hand-off views and how to
   time the block, and what rests on estimates.
-- [doc/releases.rst](doc/releases.rst): the release notes of releases 1.0,
-  1.1 and 1.2.
+- [doc/releases.rst](doc/releases.rst): the release notes of releases 1.0
+  to 1.3.
 - [doc/plan.rst](doc/plan.rst): the design plan, with the planned size by
   unit, the floorplan, power grid, clocking and scan.
 - [doc/interface.rst](doc/interface.rst): ports, job beats, read tags,
@@ -200,54 +212,53 @@ scan shift simulation. The mutants and coverage of the testbench run once, on
 configuration whose sign-off record carries them. The flow runs to the
 legalized placement rather than stopping at global placement, because the
 keep-outs around the macros are only honoured once cells are legalized.
-A dry run of CI in a clean clone with an empty HOME passed in 17 minutes
-at commit `8657945`, beside the whole sign-off of `cme8` (run 033).
+A dry run of CI in a clean clone with an empty HOME passed in 9 minutes
+at commit `28fb939`, beside the release run of release 1.3.
 
 `make full-rate-refill` runs the testbench's refill test, which the
-sign-off's list leaves out, on the RTL for seeds 1 to 8. It fails in both
-configurations and stands in the pending list as `full_rate_refill`
-(run 035).
+sign-off's list leaves out, on the RTL for seeds 1 to 8. It failed in both
+configurations on the RTL before the read request mend (run 035), fails at
+six runs on the mended RTL (run 037), and stands in the pending list as
+`full_rate_refill`.
 
-`make signoff` rebuilds every result from the committed files: the GDS of
-release 1.0, the grid ECO of release 1.1 and the `scan_en` ECO of release
-1.2. It then runs the whole sign-off of `signoff/cme_scan.toml` with the
-release bars, the own checks of the targets that sign-off does not measure
-(clock report, idle power, floorplan and scan, scan shift through every
-chain, and the four-state reset simulation on the RTL and on the final
-netlist) on the release 1.2 database, and writes the hand-off views from it
-and checks them (`make handoff check-handoff`), the abstract against that of
-release 1.1 too. Every own check runs even when the sign-off fails, and the
-target fails unless the verdict is `SIGNOFF PASS` and every own check passed.
-`SIGNOFF_ARGS` passes options such as `--record`, which the sign-off takes
-only in a run without the release bars (`SIGNOFF_BARS=`), and `SIGNOFF_JOBS`
-(8) sets the sign-off's jobs. `make signoff-1.1` does the same for release 1.1
-with `signoff/cme_eco.toml`, and `make signoff-1.0` for release 1.0 with
-`signoff/cme.toml`, without the release bars unless `SIGNOFF_ARGS` gives
-them. All run outside CI. The release run of 1.2 (run 026) took 159
-minutes from an empty build folder, with design rule draws running beside
-it.
+`make signoff` rebuilds every result from the committed files, from
+synthesis to the final layout with its grid stage. It then runs the whole
+sign-off of `signoff/cme.toml` with the release bars, the own checks of the
+targets that sign-off does not measure (clock report, SLVT and hold-buffer
+shares, idle power at SS, floorplan and scan, scan shift through every chain,
+and the four-state reset simulation on the RTL and on the final netlist) on
+the final database, and writes the hand-off views from it and checks them
+(`make handoff check-handoff`). Every own check runs even when the sign-off
+fails, and the target fails unless the verdict is `SIGNOFF PASS` and every
+own check passed. `SIGNOFF_ARGS` passes options such as `--record`, which the
+sign-off takes only in a run without the release bars (`SIGNOFF_BARS=`), and
+`SIGNOFF_JOBS` (8) sets the sign-off's jobs. It runs outside CI.
 
 `make signoff CONFIG=cme8` runs the whole sign-off of `signoff/cme8.toml`
 on the final layout of `cme8` in `build/cme8/flow`, with 4 jobs to stay
-within the machine's 47 GB, and the own checks without the hand-off views. It
-fails until `cme8` passes. `make signoff` without `CONFIG` stays the sign-off
-of release 1.2.
+within the machine's 47 GB and without the release bars, and the own checks
+without the hand-off views. It fails until `cme8` passes.
+
+The ECOs of releases 1.1 and 1.2 (`eco/eco.mk`, `eco/scan_en.tcl`,
+`eco/scan_en_query.tcl`) and the configurations that judged them
+(`signoff/cme_eco.toml`, `signoff/cme_scan.toml`) stay in the tree outside
+the build and CI. They start from the release 1.0 flow, so they run at
+commit `67948d5`, where `make signoff`, `make signoff-1.1` and `make
+signoff-1.0` rebuild and judge releases 1.2, 1.1 and 1.0. The grid ECO of
+release 1.1 became the flow's grid stage (`flow/grid.tcl`).
 
 Other targets: `make place` and `make final` (the flow through placement and
-to the GDS), `make grid-eco` and `make scan-en-eco` (the ECO databases in
-`build/eco/` and `build/eco_scan/`), `make scan-en-timing` (`scan_en` timed
-in shift at SS, TT and FF; it fails on a negative slack), `make clock-report`,
+to the final layout), `make scan-en-timing` (`scan_en` timed in shift at SS,
+TT and FF; it fails on a negative slack), `make clock-report`, `make shares`,
 `make scan-sim`, `make reset-sim`, `make reset-sim-place`, `make idle-power`,
-`make handoff` and `make check-handoff`, `make unit-size` (cells, flip-flops
-and area by unit), the pictures (`make picture`, `picture-final`,
-`picture-eco`, `picture-grid`, `picture-scan-en`), and the further design
-rule draws with their union of windows and markers (`make drc-draws` and
-`drc-markers` on release 1.0, `eco-drc-*` on 1.1, `scan-drc-*` on 1.2). The
-own checks read another database when given `FINAL_BUILD` and `FINAL_STAGE`,
-as `make signoff` does. Every target builds `cme8` in its own folders when
-given `CONFIG=cme8`. Results go under `build/`, which may be a link to a
-cache folder. Every stage is redone only when the content of its inputs
-changes.
+`make handoff` and `make check-handoff`, `make unit-size` (cells,
+flip-flops and area by unit), the pictures (`make picture`,
+`picture-final`), and the further design rule draws with their union of
+windows and markers (`make drc-draws` and `drc-markers`). The own checks
+read another database when given `FINAL_BUILD` and `FINAL_STAGE`. Every
+target builds `cme8` in its own folders when given `CONFIG=cme8`. Results go
+under `build/`, which may be a link to a cache folder. Every stage is redone
+only when the content of its inputs changes.
 
 `make handoff` writes the views for chip integration (GDS, netlist, SPEF,
 abstract LEF, a timing model at SS and one at FF, the constraints and the
@@ -263,10 +274,10 @@ describe them and how to time the block.
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated test cases (eight-run cases in `tests/cases/runs8`) and the benches of the own simulations |
 | `constraints/` | SDC of the `func` and `shift` modes, the `scan_en` case value of releases 1.0 and 1.1, and the SDC of the timing models |
-| `flow/` | floorplan, power grid, scan, placement and later layout stages, hold ECO, clock report, idle power and hand-off views |
-| `eco/` | the grid ECO of release 1.1 and the `scan_en` ECO of release 1.2, with their make targets |
-| `scripts/` | own checks: floorplan, outline and scan, input port buffers, scan shift, reset simulation, idle power, size by unit, hand-off views, design rule draws, `scan_en` timing and loads, DEF net comparison, grid picture |
+| `flow/` | floorplan, power grid, scan, placement and later layout stages (`scan_en` hold, leakage recovery and hold ECO, grid vias), clock report, idle power and hand-off views |
+| `eco/` | the `scan_en` ECO of release 1.2 and the make targets of the ECOs of releases 1.1 and 1.2, which run at commit `67948d5` |
+| `scripts/` | own checks: floorplan, outline and scan, input port buffers, SLVT and hold-buffer shares, scan shift, reset simulation, idle power, size by unit, hand-off views, design rule draws, `scan_en` timing and loads, DEF net comparison, grid picture |
 | `designs/` | the design description of `cme8` (`design.json` at the top is that of `cme`) |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2 and of `cme8`, locked limits and the pending list |
+| `signoff/` | sign-off configurations of `cme` and `cme8` (and of releases 1.1 and 1.2), locked limits and the pending list |
 | `tools/` | everything that names the design tools |
 | `runs/` | run table and records |
