@@ -382,7 +382,7 @@ offset  name                access reset        contents
 Bits not listed read as 0. ``ID`` reads 0x434D4501 in ``cme`` and 0x434D4521
 in ``cme8``, and firmware tells the two blocks apart by it. A job is taken,
 for ``STATUS.BUSY`` and the tag, with its header beat, and malformed jobs
-count. An ``EVENTS`` bit is set within two ``core_clk`` cycles of its event.
+count. An ``EVENTS`` bit is set within three ``core_clk`` cycles of its event.
 
 Counters are 32 bits and wrap. A counter is the engine's state: it is cleared
 by a core reset and by ``CTRL.COUNTER_CLEAR``, and not by a register reset
@@ -450,7 +450,12 @@ both together       Both of the above, and also returns the read epoch to 0
                     and the ``reg_clk`` phase to its start: after a power-up
                     reset, ``reg_clk`` has an edge at the third ``core_clk``
                     edge after the first of the two pins rises, and at every
-                    second edge from there. This is the power-up reset.
+                    second edge from there. The AXI readies rise at the
+                    first ``reg_clk`` edge from the third ``core_clk`` edge
+                    after ``reg_rst_n`` rises (the third ``core_clk`` edge
+                    when both pins rise together), in place of the count
+                    above, which holds only while ``reg_clk`` keeps its
+                    period. This is the power-up reset.
 =================== ===========================================================
 
 No port accepts a transfer while the logic behind it is in reset:
