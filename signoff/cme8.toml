@@ -45,6 +45,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after the first global placement"
 
+# hold at every corner and mode at least 10 ps, the block's share of the 4 to
+# 6 ps that flat timing of the chip reads worse
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 [power]
 workload = "test=workload"
 
