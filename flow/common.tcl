@@ -14,6 +14,15 @@ foreach vt $vt_flavours {
   }
   lappend lib_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
 }
+
+# A run of one other corner links that corner's libraries alone. Some fast
+# cells have arcs that their slow twins lack, such as an XNOR2's arc with no
+# condition, and a design linked to the slow libraries never times them.
+# The fast files are named after the slow ones, since the kit has two names
+# for one of them.
+if {[info exists ::env(LIB_CORNER)]} {
+  set lib_files [lmap lib $lib_files {string map [list _SS_nldm _$::env(LIB_CORNER)_nldm] $lib}]
+}
 set macro_masters {fakeram7_64x256 fakeram_256x64}
 foreach master $macro_masters {
   lappend lib_files $platform/lib/NLDM/$master.lib
@@ -74,6 +83,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$flow_dir/../constraints/cme_func.sdc"}]
 read_sdc $sdc_file
+
+# After the tree the constraints count port budgets from the register nearest
+# the mean clock arrival, which they pick when they are read. Read ahead of the
+# wires, they picked one that the routed wires put 10 ps after the mean at FF,
+# and hold on input paths read that much better than at sign-off. So they are
+# read once the wires are loaded, and the wires are loaded again for the
+# output loads that they set.
+proc read_sdc_on_wires {load_wires} {
+  uplevel #0 $load_wires
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  uplevel #0 $load_wires
+}
 
 # scan_en is held at 0 by the functional constraints, and a net held constant
 # shows no slew, so its buffer tree was left out of slew repair and missed the

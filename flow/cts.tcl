@@ -66,9 +66,7 @@ estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options
 
 # budgets follow the tree
-set ::clock_tree_built 1
-read_sdc $sdc_file
-estimate_parasitics -placement
+read_sdc_on_wires {estimate_parasitics -placement}
 
 # mean register arrival, which the memories aim at
 set total 0.0

@@ -10,8 +10,6 @@ foreach lib $fast_files {
 }
 define_scene slow -liberty $lib_files
 define_scene fast -liberty $fast_files
-set ::clock_tree_built 1
-read_sdc $sdc_file
 
 set report $build/7_eco.rpt
 proc report_stage_slack {report stage} {
@@ -27,7 +25,7 @@ file delete $report
 
 # The route stage's own extraction, since extracting here would drop the
 # router's patches from the database that this stage writes.
-read_spef $build/7_route.spef
+read_sdc_on_wires [list read_spef $build/7_route.spef]
 report_stage_slack $report "routed, extracted"
 
 # Spare setup slack goes to leakage, which weighs most in the idle power at

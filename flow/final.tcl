@@ -10,8 +10,6 @@ foreach lib $fast_files {
 }
 define_scene slow -liberty $lib_files
 define_scene fast -liberty $fast_files
-set ::clock_tree_built 1
-read_sdc $sdc_file
 
 # Filler cells of every flavour, each gap filled in its neighbours' implant.
 # Decaps are left out because after routing they can break the spacing to
@@ -44,12 +42,12 @@ define_process_corner -ext_model_index 0 X
 if {[catch {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/8_final.spef
-  read_spef $build/8_final.spef
 } message]} {
   tee -file $report -append -quiet [list puts "extraction refused: $message"]
-  estimate_parasitics -placement
+  read_sdc_on_wires {estimate_parasitics -placement}
   set wires "placement estimate"
 } else {
+  read_sdc_on_wires [list read_spef $build/8_final.spef]
   set wires extracted
 }
 foreach name {slow fast} {

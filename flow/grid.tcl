@@ -13,8 +13,6 @@ foreach lib $fast_files {
 }
 define_scene slow -liberty $lib_files
 define_scene fast -liberty $fast_files
-set ::clock_tree_built 1
-read_sdc $sdc_file
 
 set report $build/9_grid.rpt
 file delete $report
@@ -325,12 +323,12 @@ define_process_corner -ext_model_index 0 X
 if {[catch {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/9_grid.spef
-  read_spef $build/9_grid.spef
 } message]} {
   note "extraction refused: $message"
-  estimate_parasitics -placement
+  read_sdc_on_wires {estimate_parasitics -placement}
   set wires "placement estimate"
 } else {
+  read_sdc_on_wires [list read_spef $build/9_grid.spef]
   set wires extracted
 }
 foreach name {slow fast} {

@@ -10,8 +10,6 @@ foreach lib $fast_files {
 }
 define_scene slow -liberty $lib_files
 define_scene fast -liberty $fast_files
-set ::clock_tree_built 1
-read_sdc $sdc_file
 
 set report $build/7_route.rpt
 proc report_stage_slack {report stage} {
@@ -28,7 +26,7 @@ file delete $report
 # Global route must end without overflow, or the stage stops here.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/7_route_congestion.rpt
-estimate_parasitics -global_routing
+read_sdc_on_wires {estimate_parasitics -global_routing}
 report_stage_slack $report "global route"
 
 # repair on the global routes

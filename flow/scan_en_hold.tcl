@@ -16,8 +16,6 @@ foreach lib $fast_files {
 }
 define_scene slow -liberty $lib_files
 define_scene fast -liberty $fast_files
-set ::clock_tree_built 1
-read_sdc $sdc_file
 
 set block [ord::get_db_block]
 set report $build/6_scan_en.rpt
@@ -74,7 +72,7 @@ proc worst_of {slacks} {
   return $worst
 }
 
-estimate_parasitics -placement
+read_sdc_on_wires {estimate_parasitics -placement}
 set slacks [enable_slacks]
 note [format "enables timed from scan_en: %d, worst hold %.1f ps before" [dict size $slacks] [worst_of $slacks]]
 

@@ -2,19 +2,12 @@ set stage $::env(TIMING_STAGE)
 set corner $::env(TIMING_CORNER)
 set design_input $::env(FLOW_BUILD)/$stage.odb
 set ::env(SDC_FILE) [file normalize [file dirname [info script]]/../constraints/cme_shift.sdc]
-source [file dirname [info script]]/../flow/common.tcl
 
-# one corner a run, as the hand-off views are written
-set corner_files [lmap lib $lib_files {string map [list _SS_nldm [dict get {slow _SS_nldm typical _TT_nldm fast _FF_nldm} $corner]] $lib}]
-foreach lib $corner_files {
-  if {$lib ni $lib_files} {
-    read_liberty $lib
-  }
-}
-define_scene $corner -liberty $corner_files
-set ::clock_tree_built 1
-read_sdc $sdc_file
-read_spef $build/$stage.spef
+# one corner a run, linked to its own libraries, as the hand-off views are written
+set ::env(LIB_CORNER) [dict get {slow SS typical TT fast FF} $corner]
+source [file dirname [info script]]/../flow/common.tcl
+define_scene $corner -liberty $lib_files
+read_sdc_on_wires [list read_spef $build/$stage.spef]
 
 # scan_en is an input of the shift budget, so its tree is timed to every
 # enable that it reaches. The shift constraints of release 1.2 hold no case
