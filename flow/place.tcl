@@ -38,7 +38,43 @@ foreach cell $phase_chain {
   $cell setLocation $x [expr {$y - $row_height}]
   $cell setPlacementStatus PLACED
 }
+
+# The scan_out gates and the buffers after them stand beside the scan_out
+# port buffers, next to the scan_en pin, rather than at the chain ends. At
+# a chain end in the far half of the die, scan_en reached the gate through
+# 19 levels of its fanout tree and back, and scan_out missed setup in shift.
+set scan_en_pin [lindex [[$block findBTerm scan_en] getBPins] 0]
+set die [$block getDieArea]
+set inward [expr {[[$scan_en_pin getBBox] yMin] < ([$die yMin] + [$die yMax]) / 2 ? $row_height : -$row_height}]
+set scan_out_gates {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]]} {
+    continue
+  }
+  set cell [[[$bterm getNet] getFirstOutput] getInst]
+  lassign [$cell getLocation] x y
+  while {[regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+    set cell [[[[$cell findITerm A] getNet] getFirstOutput] getInst]
+    $cell setLocation $x [expr {$y + $inward}]
+    $cell setPlacementStatus PLACED
+  }
+  if {![string match AND* [[$cell getMaster] getName]]} {
+    utl::error FLW 22 "[$bterm getName] is not driven by its scan_out gate through buffers"
+  }
+  lappend scan_out_gates $cell
+}
+
 repair_design_all
+
+# The scan_out gates take scan_en from its port buffer, ahead of the fanout
+# tree that the repair built, so their depth no longer follows the tree.
+set scan_en_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_en_root [[$scan_en_buffer findITerm Y] getNet]
+foreach gate $scan_out_gates {
+  set enable [$gate findITerm B]
+  $enable disconnect
+  $enable connect $scan_en_root
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -32,6 +32,20 @@ set max_per_pin 6
 set max_rounds 4
 set buffer_cell BUFx2_ASAP7_75t_R
 
+# The scan_out gates stand at their pins and take scan_en from its port
+# buffer, so their inputs from scan_en are delayed here like the enables.
+set scan_out_enables {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]]} {
+    continue
+  }
+  set cell [[[$bterm getNet] getFirstOutput] getInst]
+  while {[regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+    set cell [[[[$cell findITerm A] getNet] getFirstOutput] getInst]
+  }
+  lappend scan_out_enables [$cell getName]/B
+}
+
 # worst hold slack of each enable from scan_en, both corners, in ps
 proc enable_slacks {} {
   set enables {}
@@ -54,6 +68,16 @@ proc enable_slacks {} {
     foreach path $paths {
       set name [get_full_name [get_property $path endpoint]]
       set slack [get_property $path slack]
+      if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+        dict set slacks $name $slack
+      }
+    }
+    foreach name $::scan_out_enables {
+      set paths [find_timing_paths -from [get_ports scan_en] -through [get_pins $name] -path_delay min -scenes $scene]
+      if {[llength $paths] == 0} {
+        error "no hold path from scan_en through $name at $scene"
+      }
+      set slack [get_property [lindex $paths 0] slack]
       if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
         dict set slacks $name $slack
       }
