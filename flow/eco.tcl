@@ -25,6 +25,9 @@ file delete $report
 
 # The route stage's own extraction, since extracting here would drop the
 # router's patches from the database that this stage writes.
+if {![file exists $build/7_route.spef]} {
+  error "the route stage wrote no extracted wires, because extraction refused its layout"
+}
 read_sdc_on_wires [list read_spef $build/7_route.spef]
 report_stage_slack $report "routed, extracted"
 
@@ -170,6 +173,7 @@ write_def $build/7_eco.def
 
 # reports on extracted wires
 define_process_corner -ext_model_index 0 X
+file delete $build/7_eco.spef
 if {[catch {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/7_eco.spef

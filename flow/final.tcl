@@ -39,6 +39,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $build/8_final.v
 
 # timing on extracted wires
 define_process_corner -ext_model_index 0 X
+file delete $build/8_final.spef
 if {[catch {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/8_final.spef

@@ -49,8 +49,25 @@ estimate_parasitics -global_routing
 report_stage_slack $report "after repair"
 
 # detailed route, M8 and M9 stay with the grid
+proc route_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
 detailed_route -output_drc $build/7_route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# A route that ends with markers goes on from its own wires in a second call.
+# On cme8 the first call once left a short between two nets, and extraction
+# refuses a layout with shorts.
+if {[route_markers $build/7_route_drc.rpt] > 0} {
+  detailed_route -output_drc $build/7_route_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
 set antenna_violations [check_antennas -report_file $build/7_route_antenna.rpt]
 global_connect
 
@@ -62,6 +79,7 @@ write_def $build/7_route.def
 # Reports are taken on extracted wires. The extraction refuses a layout with
 # shorts, which the global route estimate then stands in for.
 define_process_corner -ext_model_index 0 X
+file delete $build/7_route.spef
 if {[catch {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/7_route.spef
@@ -73,12 +91,7 @@ if {[catch {
 } else {
   report_stage_slack $report "routed, extracted"
 }
-set drc_markers 0
-if {[file exists $build/7_route_drc.rpt]} {
-  set file [open $build/7_route_drc.rpt]
-  set drc_markers [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
+set drc_markers [route_markers $build/7_route_drc.rpt]
 tee -file $report -append -quiet [list puts "router DRC markers $drc_markers, antenna violations $antenna_violations"]
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
