@@ -34,8 +34,8 @@ report_stage_slack $report "routed, extracted"
 # Spare setup slack goes to leakage, which weighs most in the idle power at
 # SS. Data-path cells of LVT and SLVT whose output has slack to spare take
 # RVT, and the SLVT cells left then take LVT, a batch at a time from the most
-# slack down; a batch that takes the worst setup slack under the margin is
-# taken back. Cells with no timed path in the functional mode, such as the
+# slack down; a batch that takes the worst setup slack under the margin, or
+# under the routed slack where that is already less, is taken back. Cells with no timed path in the functional mode, such as the
 # scan_en tree, keep their threshold. A change of threshold keeps the cell's
 # pins and wires. The router's own recovery swaps
 # thousands of cells on one database and none on the next, so it is not used.
@@ -73,9 +73,10 @@ proc recovery_candidates {flavours target_flavour} {
   return $candidates
 }
 
-# one batch a floor; the batch that breaks the margin is taken back and ends the pass
+# one batch a floor; the batch that breaks the bar is taken back and ends the pass
 proc recover {candidates floors margin} {
   set swaps [dict create]
+  set bar [expr {min($margin, 1e12 * [sta::worst_slack_cmd max])}]
   foreach floor $floors {
     set batch {}
     set kept {}
@@ -89,7 +90,7 @@ proc recover {candidates floors margin} {
         lappend kept $candidate
       }
     }
-    if {1e12 * [sta::worst_slack_cmd max] < $margin} {
+    if {1e12 * [sta::worst_slack_cmd max] < $bar} {
       foreach entry $batch {
         lassign $entry inst master
         $inst swapMaster $master
