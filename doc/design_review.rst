@@ -1,12 +1,11 @@
 Jeonju-CME design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-writing it. They were given only the requirements and the plan, and each
-worked concrete cases through it step by step: the data flow cycle by cycle,
-the resets in every order, the clock and power plans, the timing budgets
-across the block boundary and the corners, and the macro count against the
-floorplan. Every budget in the plan was recomputed. Only faults that were
+The plan was reviewed against the requirements alone before any design
+work, by working concrete cases through it step by step: the data flow cycle
+by cycle, the resets in every order, the clock and power plans, the timing
+budgets across the block boundary and the corners, and the macro count
+against the floorplan. Every budget in the plan was recomputed. Only faults that were
 shown with a failing case are listed. The plan and the interface were then
 changed. A second reading of the revised plan against the requirements gave
 C1 to C4, each with its failing case; their tests were then run on the
@@ -15,7 +14,7 @@ way, which gave D1 to D4.
 
 Runs named ``test=...`` are runs of the top-level testbench, all of which
 pass on the RTL. Sign-off checks named here passed in the whole sign-offs of
-runs 015 and 037.
+runs 015, 037 and 040.
 
 Findings
 --------
@@ -112,8 +111,8 @@ Findings
        enable is folded into the leaf gates, and the clock cells are SLVT,
        because LVT cells left the insertion delay 38 ps over.
      - Clock report of the routed design, measured with the late derate:
-       343.3 ps from the clock source through the driving cell of the
-       constraints, 318.8 ps from the pin (run 037)
+       332.7 ps from the clock source through the driving cell of the
+       constraints, 310.2 ps from the pin (run 040)
    * - R11
      - A column holding all fence banks and both key tables is taller
        than the core.
@@ -130,9 +129,8 @@ Findings
        port's buffer at the pin, and a faster threshold voltage is allowed
        on that path.
      - The flip-flop 0.3 um from its pin in the placement report, and the
-       setup of the ``axi_phase`` output at SS, +24.0 ps on the flow's
-       extraction and outside the sign-off's five worst ``core_clk`` setup
-       paths, the fifth at +27.2 ps (run 037)
+       setup of the ``axi_phase`` output at SS, +22.8 ps on the flow's
+       extraction (run 039) and +48.8 ps in the sign-off (run 040)
    * - C1
      - Both resets asserted together return the epoch to its power-up value
        of 0. Late returns of the cut job then match the epoch of the next

@@ -2,20 +2,22 @@ Jeonju-CME integration notes
 ============================
 
 Jeonju-CME (``cme``) is the compaction merge engine of the key-value SSD
-controller, delivered to the chip as one hard block. It was implemented and
-signed off as one flat ASAP7 level at 1.0 GHz. The layout holds 125,856
+controller, delivered to the chip as one hard block. It was implemented as
+one flat ASAP7 level at 1.0 GHz, and ``make signoff`` gave SIGNOFF PASS with
+every own check passing (run 040). The layout holds 123,983
 placed cells (tap and filler cells aside) and 18 SRAM macros in a square
-outline. Release 1.3 is the current release, and this document describes its
-views. It was laid out from the RTL with the read request mend by the flow
-of commit ``ba7e0db``, signed off by the whole sign-off of run 037, which
-wrote its record, and released by run 038 from a clean clone of commit
-``28fb939``. Releases 1.0 to 1.2 shared one placement; 1.1 and 1.2 were
-metal-only ECOs on the database of 1.0. The Jeonju-CME release notes give
+outline. Release 1.4 is the current release, and this document describes its
+views. It was laid out from the RTL of release 1.3 by the flow of commit
+``0a056bd`` and signed off by the whole sign-off of run 040, which rebuilt
+it in a clean clone of commit ``bb170d2`` and wrote its record; no run with
+the release bars was made. Release 1.3 was laid out from the RTL with the
+read request mend, and releases 1.0 to 1.2 shared one placement; 1.1 and 1.2
+were metal-only ECOs on the database of 1.0. The Jeonju-CME release notes give
 each release's changes and runs. The ports and registers are specified in
 the Jeonju-CME interface, and the inside of the block in the Jeonju-CME
 design plan.
 
-Each figure below names the run that produced it. Figures of run 037 come
+Each figure below names the run that produced it. Figures of run 040 come
 from its sign-off, its own checks and the hand-off views that ``make
 signoff`` wrote from its final database; figures of earlier releases are
 given beside them where they differ.
@@ -47,11 +49,13 @@ ports                            edge  layer pins position along the edge (um)
 ``scan_out``                     south M5    16   x from 134.700 to 137.100
 ================================ ===== ===== ==== ================================
 
-Positions are pin centres (run 037 views). Five pins moved along their edge
-from releases 1.0 to 1.2, where they stood at x 159.276 (``axi_phase``),
-160.524 (``core_rst_n``), 202.092 (``reg_rst_n``), 133.548 (``scan_en``)
-and 134.892 to 137.388 (``scan_out``). The other groups keep their edge,
-layer and range; they were not compared with release 1.2 pin by pin.
+Positions are pin centres (run 040 views). Every pin stands where it stood
+in release 1.3 (the pin sections of the two final DEFs are equal). Five pins
+moved along their edge from releases 1.0 to 1.2 to 1.3, where they stood at
+x 159.276 (``axi_phase``), 160.524 (``core_rst_n``), 202.092
+(``reg_rst_n``), 133.548 (``scan_en``) and 134.892 to 137.388
+(``scan_out``). The other groups keep their edge, layer and range; they were
+not compared with release 1.2 pin by pin.
 ``core_clk`` lies among the ``rd_ret_data`` pins at the middle of the west
 edge. The north groups overlap
 along the edge, and each pin is taken from the abstract. West and east
@@ -83,7 +87,7 @@ M9    supply straps 1.6 um wide at 21.6 um,        supply at the points given un
 ===== ============================================ ==============================
 
 Signals of the block route on M2 to M7. M8 and M9 carry no signal wire (0 um
-of 1,244,578 um routed, run 037). A VDD strap and a VSS strap form a pair
+of 1,247,446 um routed, run 040). A VDD strap and a VSS strap form a pair
 4.8 um wide, which leaves 16.8 um between pairs on M8 and on M9.
 
 The abstract obstructs M1 to M7 only where the block has metal, and M8 and M9
@@ -165,6 +169,8 @@ joined to the block's strap, that delivers the rail there.
 ======= ==== ================= ============= =======
 release rail static drop       average drop  run
 ======= ==== ================= ============= =======
+1.4     VDD  2.78 % (19.4 mV)                040
+1.4     VSS  2.66 % (18.6 mV)                040
 1.3     VDD  2.78 % (19.4 mV)                037
 1.3     VSS  2.66 % (18.6 mV)                037
 1.2     VDD  2.80 % (19.6 mV)                026
@@ -176,8 +182,8 @@ release rail static drop       average drop  run
 ======= ==== ================= ============= =======
 
 The analysis ran at the typical corner (0.70 V) with the full-load power of
-101.4 mW, in which each memory counts with its typical view and the 1.5 mW
-that the specification assumes (run 037). The worst point of both rails is at
+101.5 mW, in which each memory counts with its typical view and the 1.5 mW
+that the specification assumes (run 040). The worst point of both rails is at
 the supply pins of the fence memory ``u_gate.g_bank[1]``. The block takes the whole static
 drop of 3 % per rail that the specification allows, counted from these
 points. The chip must therefore hold each rail at its nominal value at each
@@ -209,31 +215,31 @@ internal clock delay of the memory brings it to the mean register arrival.
 figure (SS, late derate 1.05)    from the     from the     limit        run
                                  source       pin
 ================================ ============ ============ ============ =====
-latest ``core_clk`` register     343.3 ps     318.8 ps     350 ps       037
-earliest ``core_clk`` register   273.3 ps     248.8 ps                  037
-``core_clk`` memory clock pins   215.1 to     190.6 to                  037
-                                 265.2 ps     240.7 ps
-``core_clk`` skew                70.0 ps      70.0 ps      80 ps        037
-latest ``reg_clk`` register      300.9 ps     276.4 ps     420 ps       037
+latest ``core_clk`` register     332.7 ps     310.2 ps     350 ps       040
+earliest ``core_clk`` register   274.7 ps     252.1 ps                  040
+``core_clk`` memory clock pins   208.5 to     185.9 to                  040
+                                 263.4 ps     240.8 ps
+``core_clk`` skew                59.8 ps      59.8 ps      80 ps        040
+latest ``reg_clk`` register      299.3 ps     276.7 ps     420 ps       040
 ================================ ============ ============ ============ =====
 
 The skew counts each memory with its internal clock delay. The clock report
 (``make clock-report``, in the views as ``cme_clock.txt``) counts from the
 clock source, through the driving cell (``BUFx2_ASAP7_75t_R``) that the block
 constraints put on ``core_clk``, and measures that cell's delay on a launch
-path: 24.5 ps at SS (run 037). Counted from the pin, every arrival is 24.5 ps
+path: 22.6 ps at SS (run 040). Counted from the pin, every arrival is 22.6 ps
 less. The limits are held against the larger figure, from the source.
 
 ===================================== ===================== ==========
 figure (mean of early and late)       value                 run
 ===================================== ===================== ==========
-``core_clk`` mean arrival, SS         285.6 ps              037
-``core_clk`` mean arrival, TT         219.7 ps              037
-``core_clk`` mean arrival, FF         185.6 ps              037
-``core_clk`` port register spread     28.5 ps (limit 50)    037
-``reg_clk`` mean arrival, SS          272.1 ps              037
-``reg_clk`` port register spread      4.3 ps (limit 100)    037
-clock slew at the registers, TT       39.0 ps (limit 60)    037
+``core_clk`` mean arrival, SS         280.6 ps              040
+``core_clk`` mean arrival, TT         218.1 ps              040
+``core_clk`` mean arrival, FF         185.6 ps              040
+``core_clk`` port register spread     25.2 ps (limit 50)    040
+``reg_clk`` mean arrival, SS          274.3 ps              040
+``reg_clk`` port register spread      4.0 ps (limit 100)    040
+clock slew at the registers, TT       38.7 ps (limit 60)    040
 ===================================== ===================== ==========
 
 The spread is the widest distance of a port register from the mean, at SS.
@@ -248,16 +254,16 @@ memory.
 model          corner           ``max_clock_tree_path``,     ``min_clock_tree_path``,
                                 rise at 0 and 40 ps          rise at 0 and 40 ps
 ============== ================ ============================ ============================
-``cme_slow``   SS, 0.63 V,      291.86 and 300.88 ps         164.41 and 173.53 ps
+``cme_slow``   SS, 0.63 V,      284.16 and 293.39 ps         160.98 and 170.25 ps
                100 C
-``cme_fast``   FF, 0.77 V, 0 C  202.22 and 207.99 ps         113.17 and 119.03 ps
+``cme_fast``   FF, 0.77 V, 0 C  199.92 and 205.87 ps         116.91 and 122.95 ps
 ============== ================ ============================ ============================
 
-The figures in this table are those of the release 1.3 views (run 037);
-those of release 1.2 differ by up to 5.7 ps (run 026). Derated by 1.05
+The figures in this table are those of the release 1.4 views (run 040);
+those of release 1.3 differ by up to 7.7 ps (run 037). Derated by 1.05
 late and 0.95 early, as the chip derates them, they equal the latest register
 and the earliest memory clock pin of the same top timed flat, to 0.01 ps
-(``make check-handoff``, run 037).
+(``make check-handoff``, run 040).
 
 Balancing at the chip
 ~~~~~~~~~~~~~~~~~~~~~
@@ -266,8 +272,8 @@ The port budgets count from the mean clock arrival at the registers of the
 block. The chip registers at the other end of each port must therefore see
 ``core_clk`` at the same time as that mean, and the chip tree reaches the
 ``core_clk`` pin earlier than those registers by the mean insertion from the
-pin. The sign-off measured the mean at 285.6 ps at SS from the source (run
-037); less the 24.5 ps of the driving cell, that is 261.1 ps from the pin.
+pin. The sign-off measured the mean at 280.6 ps at SS from the source (run
+040); less the 22.6 ps of the driving cell, that is 258.0 ps from the pin.
 
 ``max_clock_tree_path`` is the latest register, not the mean. A tree builder
 that balances the pin to it clocks the block early by the difference. That
@@ -322,13 +328,13 @@ Every input, ``core_clk`` included, was timed as driven by
 ``BUFx2_ASAP7_75t_R``, and every output with a load of 6.0 fF. The chip must
 drive each input at least as strongly and load each output with no more than
 6.0 fF, or time the block flat with its real drivers and loads. The largest
-input pins in the slow model are ``scan_in`` (up to 14.5 fF), ``rd_ret_data``
-(up to 8.9 fF) and ``core_clk`` (7.0 fF); ``scan_en`` is 0.7 fF (run 037
-views).
+input pins in the slow model are ``scan_in`` (up to 11.9 fF), ``rd_ret_tag``
+(up to 7.1 fF), ``rd_ret_data`` (up to 6.4 fF) and ``core_clk`` (6.4 fF);
+``scan_en`` is 0.7 fF (run 040 views).
 
 The block was signed off with 5 % OCV, cell and net delays derated by 0.95
 early and 1.05 late, and with 0.90 and 1.10 on the memories, whose views are
-typical only (run 037). The timing models carry no derate. The chip must apply
+typical only (run 040). The timing models carry no derate. The chip must apply
 at least 5 % to all arcs of the models, the clock tree path included, as it
 does to its standard cells. No model arc runs through a memory, because each
 port is registered inside the block.
@@ -341,7 +347,8 @@ Views
 
 ``make handoff`` writes the views into ``handoff/`` of the flow build folder,
 from the final routed database. Each timing model is written in a run of its
-own, from the hand-off constraints (``constraints/cme_handoff.sdc``). These
+own, linked to the libraries of its corner, from the hand-off constraints
+(``constraints/cme_handoff.sdc``). These
 are the functional constraints without a driving cell on the inputs, which
 makes the arcs of the models start at the pins. The wires are extracted from
 the layout. ``make check-handoff`` reads the written views back. It fails when
@@ -353,13 +360,17 @@ hold slack of a port group (west, east, north job, AXI4-Lite inputs and
 outputs, ``axi_phase``), or by more than 0.1 ps in the derated clock tree
 paths or the minimum period of ``core_clk``. Both tops are timed by the same
 engine on the same parasitics, so only the model's own tables can part them.
-In run 037 the largest difference of a port group was 0.77 ps, on the
+In run 040 the largest difference of a port group was 0.74 ps, on the
 outputs of the west edge at FF, where the model interpolates its
-clock-to-output tables on the load axis. The slow model's minimum period of
-``core_clk`` was 978.06 ps against 977.94 ps flat, 0.12 ps apart, so the
-check failed on that item alone; the model is the pessimistic one. The check
-failed, as it must, on a fast model that was written at the slow corner, and
-on an abstract with one pin on another layer (run 015).
+clock-to-output tables on the load axis, and the minimum periods of
+``core_clk`` were equal to 0.01 ps (988.93 ps at SS, 568.74 ps at FF). The
+model writer counts the derates into its own minimum period in a way of its
+own, 0.12 ps above flat timing on release 1.3, so the flow writes the
+minimum period of the register paths into each model. The check failed, as
+it must, on a fast model that was written at the slow corner and on an
+abstract with one pin on another layer (run 015), on the release 1.3 slow
+model's minimum period (run 037), and on a fast model written from a design
+linked to the slow libraries, which lack an arc of the fast ones (run 039).
 
 =================== ============================================ ========================
 file                contents                                     use
@@ -457,29 +468,28 @@ Signed-off timing
 The worst slack of the sign-off, with extracted wires and 5 % OCV, was:
 
 ========== ====== ============ =========== ============ ===========
-mode       corner setup, 1.3   hold, 1.3   setup, 1.2   hold, 1.2
+mode       corner setup, 1.4   hold, 1.4   setup, 1.3   hold, 1.3
 ========== ====== ============ =========== ============ ===========
-functional SS     +23.5 ps     +29.1 ps    +46.6 ps     +33.2 ps
-functional TT     +87.1 ps     +21.1 ps    +103.2 ps    +22.9 ps
-functional FF     +109.6 ps    +8.7 ps     +118.2 ps    +10.8 ps
-shift      SS     +150.5 ps    +29.1 ps    +438.3 ps    +33.2 ps
-shift      TT     +447.7 ps    +21.1 ps    +460.4 ps    +22.9 ps
-shift      FF     +461.9 ps    +8.7 ps     +472.1 ps    +10.8 ps
+functional SS     +19.7 ps     +32.5 ps    +23.5 ps     +29.1 ps
+functional TT     +89.7 ps     +21.3 ps    +87.1 ps     +21.1 ps
+functional FF     +111.1 ps    +12.9 ps    +109.6 ps    +8.7 ps
+shift      SS     +397.5 ps    +32.5 ps    +150.5 ps    +29.1 ps
+shift      TT     +434.6 ps    +21.3 ps    +447.7 ps    +21.1 ps
+shift      FF     +454.4 ps    +12.9 ps    +461.9 ps    +8.7 ps
 ========== ====== ============ =========== ============ ===========
 
-The figures of release 1.3 are those of run 037, those of release 1.2 of runs
-025 and 026. In both, ``scan_en`` is timed in shift as an input (Scan,
-below). The worst setup of release 1.3 ends at a memory input of
-``g_pair[2]``, whose view is typical only.
+The figures of release 1.4 are those of run 040, those of release 1.3 of run
+037. In both, ``scan_en`` is timed in shift as an input (Scan, below). The
+worst setup of release 1.4 ends at a memory input of ``g_pair[0]``, whose
+view is typical only.
 
 The hold repair works to a 15 ps margin on the flow's extraction, because
 chip-level flat timing of a block read 4 to 6 ps of hold worse than the
-block alone in this flow. Between registers the worst hold at FF is
-+14.7 ps. Five input paths from ``rd_ret_data`` to the reader's return
-entries stay at +8.7 to +10.0 ps at FF; they are timed against the port
-budget, whose minimum input delay is 0, and the flow read them above its
-margin. A chip that times the block flat must check these inputs with its
-own clock arrivals at the ``rd_ret_*`` sources.
+block alone in this flow, and the sign-off holds hold to at least +10 ps at
+every corner. The worst hold at FF is +12.9 ps between registers, and
++15.6 ps on an input path (``rd_ret_data[197]``), timed against the port
+budget, whose minimum input delay is 0. A chip that times the block flat
+must check the inputs with its own clock arrivals at their sources.
 
 Power
 -----
@@ -495,19 +505,19 @@ serves at both corners.
 =================================== ============= ================= ==========
 part                                full load     idle              run
 =================================== ============= ================= ==========
-standard cells, SS                  20.622 mW     3.043 mW (14.8 %) 037
-standard cells, TT                  24.656 mW     2.629 mW (10.7 %) 037
-memories, typical view (estimate)   51.146 mW     2.320 mW          037
-total in the sign-off, TT           101.4 mW                        037
+standard cells, SS                  20.653 mW     2.978 mW (14.4 %) 040
+standard cells, TT                  24.744 mW     2.579 mW (10.4 %) 040
+memories, typical view (estimate)   51.148 mW     2.320 mW          040
+total in the sign-off, TT           101.5 mW                        040
 (estimate)
 =================================== ============= ================= ==========
 
 Leakage at SS is about seven times that at TT, and weighs most at idle, so
 the idle share is larger at SS. The sign-off adds the 1.5 mW for each memory
 that the specification assumes to the power of the typical memory view.
-That gives 101.4 mW in total at full load at TT (run 037), which is the
+That gives 101.5 mW in total at full load at TT (run 040), which is the
 figure for the power budget of the chip. The idle standard-cell power is
-14.8 % of full load at SS, against a limit of 15 % (run 037, ``make
+14.4 % of full load at SS, against a limit of 15 % (run 040, ``make
 idle-power``).
 
 Resets
@@ -554,7 +564,7 @@ requirement on the DRAM buffer of the chip, and it must hold across a reset of
 the block.
 
 The four-state reset simulation of the final netlist found no unknown output
-after reset in 4,131 cycles (run 037).
+after reset in 4,131 cycles (run 040).
 
 Scan
 ----
@@ -574,7 +584,7 @@ the other 13                 1,799              inverted
 ============================ ================== =====================
 
 The chains hold 28,781 flip-flops in all, as traced in the final netlist of
-run 037. The
+run 040. The
 four reset synchronizer flip-flops are on no chain. The memories have no test
 logic, and their contents can change during shift, because they
 are clocked and their enables follow the shifted flip-flops.
@@ -582,32 +592,34 @@ are clocked and their enables follow the shifted flip-flops.
 In shift each port has a budget of 4.0 ns at the 10 ns period. The shift
 simulation of the final netlist passed a random pattern through all 16 chains
 at 100 MHz, with both resets released and the functional inputs idle (run
-037).
+040).
 
 ``scan_en`` is held at 0 in the functional mode. In shift it is an input of
 the shift budget, 4.0 ns late and 0 ns early against ``core_clk``, like
 ``scan_in``, and the shift constraints hold no case value on it. The port
-drives one buffer, which drives a tree of 1,621 buffers and inverters to the
-28,781 scan flip-flop enables, the 232 clock gate test enables and the 16
-``scan_out`` gates (run 037). A stage of the flow puts delays ahead of the
-enables whose hold from ``scan_en`` was short, 238 buffers on 76 enables,
-as the plan's scan section describes.
+drives one buffer. That buffer drives the 16 ``scan_out`` gates, which stand
+beside their pins, and a tree of 1,582 buffers and inverters to the 28,781
+scan flip-flop enables and the 232 clock gate test enables (tree stage of
+run 040). A stage of the flow puts delays ahead of the enables and gate
+inputs whose hold from ``scan_en`` was short, 250 buffers on 115 pins, as
+the plan's scan section describes.
 
 The sign-off's timing lists no ``scan_en`` path among the worst hold paths of
-the shift mode at any corner (run 037). ``make scan-en-timing``, with the
-flow's extraction, gave this worst slack from ``scan_en`` on the same layout:
+the shift mode at any corner (run 040). ``make scan-en-timing``, with the
+flow's extraction, gave this worst slack from ``scan_en`` on the same layout
+(run 039):
 
 =============================== ========== ========== ========== ========== ========== ==========
 endpoints                       setup, SS  hold, SS   setup, TT  hold, TT   setup, FF  hold, FF
 =============================== ========== ========== ========== ========== ========== ==========
-scan flip-flop enables          +4254 ps   +69.6 ps   +4804 ps   +39.4 ps   +5113 ps   +14.2 ps
-clock gate test enables         +4218 ps   +330.1 ps  +4762 ps   +220.8 ps  +5060 ps   +153.3 ps
-``scan_out``                    +71.4 ps   +379.0 ps  +671.6 ps  +263.3 ps  +999.4 ps  +194.9 ps
+scan flip-flop enables          +4079 ps   +67.5 ps   +4681 ps   +45.5 ps   +5020 ps   +30.1 ps
+clock gate test enables         +4066 ps   +307.7 ps  +4666 ps   +216.2 ps  +4996 ps   +167.0 ps
+``scan_out``                    +1734 ps   +107.0 ps  +1802 ps   +66.4 ps   +1844 ps   +47.1 ps
 =============================== ========== ========== ========== ========== ========== ==========
 
 The test controller of the chip therefore has to meet the shift budget of
 ``scan_en`` and nothing more: counted from the mean arrival of ``core_clk``
-at the block's registers (261 ps after the ``core_clk`` pin at SS),
+at the block's registers (258 ps after the ``core_clk`` pin at SS),
 ``scan_en`` changes no earlier than the rising ``core_clk`` edge and settles
 no later than 4.0 ns after it, as ``scan_in`` does, and ``scan_out`` is valid
 within the same 4.0 ns output budget. The block places no further hold or
@@ -626,38 +638,38 @@ assumed. The figures that rest on them are estimates.
 ======================================= ================ ========================== =========
 figure                                  value            rests on                   run
 ======================================= ================ ========================== =========
-slack of the memory paths               at least +23.5   typical-only views,        037
-                                        ps setup, +8.7   derated by 10 %
+slack of the memory paths               at least +19.7   typical-only views,        040
+                                        ps setup, +12.9  derated by 10 %
                                         ps hold
-``core_clk`` skew with the memories     70.0 ps          internal clock delay of    037
+``core_clk`` skew with the memories     59.8 ps          internal clock delay of    040
                                                          50 ps (256x64) and 80 ps
                                                          (64x256)
-``min_clock_tree_path``, slow model     164.41 ps        a memory clock pin         037 views
-memory power at full load               77.1 mW          typical view, 1.5 mW for   037
+``min_clock_tree_path``, slow model     160.98 ps        a memory clock pin         040 views
+memory power at full load               77.4 mW          typical view, 1.5 mW for   040
                                                          each memory
-total power at full load                101.4 mW         memory power               037
-static drop                             2.78 % VDD,      bump array, memory power   037
+total power at full load                101.5 mW         memory power               040
+static drop                             2.78 % VDD,      bump array, memory power   040
                                         2.66 % VSS
-DRC and LVS                             passed           memories as their LEF pins 037
+DRC and LVS                             passed           memories as their LEF pins 040
 ======================================= ================ ========================== =========
 
 These points were not checked:
 
 * The design rule deck of the sign-off runs on a draw of 157 of the 784
-  windows of the die, and no further draws were run on the release 1.3
-  layout (run 037), which differs in every window from that of releases 1.0
-  to 1.2, whose fourteen draws covered 473 windows. The draws only pick
+  windows of the die, and no further draws were run on the release 1.4
+  layout (run 040), which differs from that of release 1.3 after the global
+  placement, whose own draw was the only one either. The draws only pick
   windows that hold standard cells, so the windows over the macros alone
   were never checked. The markers of the rules that stock blocks also break
-  were not judged: 61,801 in the draw of run 037, against 64,593 in the
-  release run of 1.2 and 108,347 in release 1.0.
+  were not judged: 62,335 in the draw of run 040, against 61,801 in run 037,
+  64,593 in the release run of 1.2 and 108,347 in release 1.0.
 * The kit has no LVS deck. The LVS check traced the metal and vias of the GDS
-  to the cell pins and extracted no device (run 037).
-* The equivalence checks held ``scan_en`` at 0 (runs 015 to 037).
+  to the cell pins and extracted no device (run 040).
+* The equivalence checks held ``scan_en`` at 0 (runs 015 to 040).
 * The sign-off's check of the final netlist against the RTL proves all its
-  compare points but 15 (90,525 in run 037). The other 15, the register
+  compare points but 15 (90,525 in run 040). The other 15, the register
   ``u_reader.a_base``, rest on random runs of 20,000 cycles (runs 015 to
-  037). The project's own equivalence run of the placed netlist (``make eq-place``,
+  040). The project's own equivalence run of the placed netlist (``make eq-place``,
   before the clock tree and the hold ECO) proves the netlist equal to the RTL
   at its 435 outputs and 3,630 memory pins with the registers free, so it
   covers what ``u_reader.a_base`` drives, but it does not prove that
@@ -665,6 +677,6 @@ These points were not checked:
   the Design tools notes, section Log excerpts).
 * Scan shift and capture are timed and the shift simulated, but no test
   pattern was generated or run, and no fault coverage was measured.
-* The drop was analysed at the typical corner only (run 037).
+* The drop was analysed at the typical corner only (run 040).
 * The hand-off views are written and checked by ``make signoff`` after the
   sign-off run, and the sign-off itself does not read them.

@@ -572,10 +572,28 @@ of the idle power. The clock cells stay SLVT for the insertion limit, and
 timing repair draws SLVT and LVT data cells where it needs them. After
 routing the ECO stage gives the setup slack above 15 ps back to leakage:
 data cells of LVT and SLVT take RVT, and the SLVT cells left take LVT, in
-batches by the slack at their output. A change of threshold keeps the
-cell's pins and wires. In run 037 it swapped 10,773 cells, and the idle
-power at SS is 14.8% of full load, where the same tree without the recovery
-gave 15.8% (run 036).
+batches by the slack at their output. A batch is taken back when it lowers
+the worst setup slack under 15 ps, or under the routed slack where that is
+already less. A change of threshold keeps the cell's pins and wires. On the
+layout of release 1.4 it swapped 5,780 cells, and the idle power at SS is
+14.4% of full load (run 039), where a tree without the recovery gave 15.8%
+(run 036).
+
+Hold margins
+------------
+
+Hold is repaired at both corners after the tree (10 ps on the placement
+estimate), after global routing (10 ps) and on the extracted wires of the
+ECO stage (15 ps). The sign-off reads hold at FF up to 4 ps below the
+flow's extraction, and flat timing of the chip reads a block 4 to 6 ps below
+the block alone, so the block keeps at least 10 ps at every corner, which
+both sign-off configurations hold as a goal. Port budgets count from the
+register nearest the mean clock arrival, which the constraints pick when
+they are read, so every stage after the tree loads the wires before it
+reads them. Read ahead of the wires, they picked a register that the routed
+wires put about 10 ps after the mean at FF, and the flow read the input
+paths from ``rd_ret_data`` at +21 ps where the sign-off read +8.7 ps (runs
+037 and 039).
 
 Scan
 ----
@@ -588,8 +606,12 @@ chains in the order of a first global placement, one for each
 beside its pin. ``scan_en`` also drives the test enable of every clock gate,
 which holds the gates open in shift. In functional operation the constraints
 hold ``scan_en`` at 0; in shift it is an input of the 4.0 ns shift budget and
-reaches 28,781 scan flip-flop enables, 232 clock-gate test enables and the
-16 ``scan_out`` gates through a tree of buffers and inverters.
+reaches 28,781 scan flip-flop enables and 232 clock-gate test enables through
+a tree of buffers and inverters. The 16 ``scan_out`` gates stand one row
+inside their port buffers, next to the ``scan_en`` pin, and take ``scan_en``
+from its port buffer ahead of the tree. Placed at the chain ends, they hung
+on the tree up to 19 cells from the port, and ``scan_out[12]`` of ``cme8``
+missed setup in shift (run 039).
 
 The ``scan_en`` port and its tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -607,9 +629,10 @@ The tree stage repairs hold with the functional constraints, in which
 ``scan_en`` is held at 0, so the enables nearest the port on the tree built
 by design repair are never repaired there. A stage of its own after the
 tree (``flow/scan_en_hold.tcl``) reads the shift constraints alone and puts
-BUFx2 delays ahead of each scan flip-flop or clock-gate enable whose hold
-slack from ``scan_en`` lies under 35 ps at SS or FF on the placement
-estimate, one buffer for each 10 ps short. The routed wires took up to 18 ps
+BUFx2 delays ahead of each scan flip-flop or clock-gate enable, and each
+``scan_en`` input of a ``scan_out`` gate, whose hold slack from ``scan_en``
+lies under 35 ps at SS or FF on the placement estimate, one buffer for each
+10 ps short. The routed wires took up to 18 ps
 of an aim of 20 ps (run 036). Repair over the whole shift mode
 would work on the tree's high-fanout nets and delay thousands of enables that
 have no miss. The delays count as hold buffers.
@@ -739,8 +762,14 @@ limit by 11 ps after routing. Its trunk and its gates meet their budgets, and
 the distribution takes 156.5 ps, because the tree builder delays every branch
 to the latest one, and the latest gates lie up to 300 um from the die
 centre. Copies of the large gates, which cut the levels behind a gate, and a
-non-default rule on every tree level were tried and gained 9 ps and 2 ps. The
-next tree needs a distribution made for the larger die.
+non-default rule on every tree level were tried and gained 9 ps and 2 ps.
+The top of the tree follows the placement: with the same settings the
+builder gave a BUFx12f at the die centre with two children in the first
+pass, a BUFx8 with three after the read request mend, and a lone repeater
+west of the centre in two variants, and the routed insertion ranged from
+357.6 to 417.1 ps (run 039). The next tree needs a trunk of fixed buffers
+from the west pin to the quarters, so that the builder makes only the gates
+and their leaves.
 
 Scan and ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~

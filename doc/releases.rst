@@ -9,6 +9,59 @@ The README gives the current release and its targets.
 .. contents::
    :local:
 
+Release 1.4
+-----------
+
+Commit
+   ``bb170d2``; the flow of the layout is that of ``0a056bd``.
+
+Change
+   The RTL is that of release 1.3. The block is laid out again by a mended
+   flow:
+
+   - every stage after the tree reads the constraints once the wires are
+     loaded, so the register from which the port budgets count is the one
+     that the sign-off uses, and hold repair times the port paths as the
+     sign-off does,
+   - the ``scan_out`` gates stand beside their port buffers and take
+     ``scan_en`` from its port buffer, and the ``scan_en`` hold stage
+     delays their ``scan_en`` inputs,
+   - the leakage recovery takes a batch back only when it lowers the worst
+     setup slack under 15 ps or under the routed slack, whichever is less,
+   - the route stage calls the router a second time when markers remain,
+     and each stage deletes its extracted wires before extracting again,
+   - each hand-off model is written from a design linked to its own
+     corner's libraries and carries the minimum period of the register
+     paths.
+
+   The outline, the pins, the floorplan and the global placement are those
+   of release 1.3. ``signoff/cme.toml`` holds hold slack to at least 10 ps
+   as a goal.
+
+Sign-off
+   ``signoff/cme.toml`` includes the locked limits. ``make signoff`` runs it
+   with the release bars, and the own checks on the final database.
+
+Runs
+   - Run 039: the causes of the port hold, the hand-off items and the
+     ``cme8`` figures, the goal failing on the release 1.3 database at
+     +8.7 ps, and the own checks of the new layouts of ``cme`` and
+     ``cme8``.
+   - Run 040: ``make signoff SIGNOFF_BARS= SIGNOFF_ARGS=--record`` in a
+     clean clone of ``bb170d2`` with an empty build folder rebuilt the
+     layout (final DEF ``8b49740b...``) and gave ``SIGNOFF PASS cme: 28 passed`` with its record written; setup +19.7 ps
+     at SS, hold +12.9 ps at FF, drop 2.78 %, 62,335 stock markers.
+     Every own check passed, the hand-off check included. No run with the
+     release bars was made.
+
+Closed
+   Hold at FF on the ``rd_ret_data`` input paths (now +15.6 ps at worst), the
+   hand-off model's minimum period, the hand-off check on the fast model's
+   arcs, and ``cme8``'s ``scan_en`` to ``scan_out`` setup.
+
+Open
+   The run with the release bars. The grid stage reroutes without timing.
+
 Release 1.3
 -----------
 

@@ -94,6 +94,14 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
 038  release 1.3, release      28fb939  sign-off   +23.5       0    +8.7     0     0 judged     42,414
      bars, clean clone,
      SIGNOFF PASS
+039  release 1.4 flow: port    0a056bd  GDS        +11.1       0    +14.2    0     0            42,461
+     hold, hand-off views,              (flow)     (flow)           (flow)
+     ``scan_out`` gates;
+     ``cme8`` causes
+040  release 1.4 whole         bb170d2  sign-off   +19.7       0    +12.9    0     0 judged     42,461
+     sign-off with record,
+     clean clone, SIGNOFF
+     PASS, make signoff PASS
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

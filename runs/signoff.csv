@@ -4,19 +4,19 @@ cme,bench_idle_start_ns,1058
 cme,bench_tree_records_per_kcycle,1001
 cme,bench_workload_end_ns,11693
 cme,bench_workload_start_ns,20
-cme,cell_area_um2,19325.8
+cme,cell_area_um2,19372.8
 cme,core_area_um2,73031.3
 cme,die_area_um2,73031.3
 cme,excepted_endpoints,8
 cme,exceptions,5
-cme,hold_slack_ns,0.008724
+cme,hold_slack_ns,0.012855
 cme,max_delays_ns,0.5
 cme,period_ns,1
-cme,power_mw,101.437
-cme,setup_slack_ns,0.023543
+cme,power_mw,101.531
+cme,setup_slack_ns,0.019707
 cme,synth_cells,90099
 cme,timed_endpoints,152719
-cme,wire_length_um,1.24458e+06
+cme,wire_length_um,1.24745e+06
 cme_eco,bench_idle_end_ns,3058
 cme_eco,bench_idle_start_ns,1058
 cme_eco,bench_tree_records_per_kcycle,1001

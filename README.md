@@ -10,83 +10,93 @@ It is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros, delivered to the
 chip as a hard block. The same RTL at a fan-in of eight runs, with 22 macros,
 is the block `cme8`, which is under work.
 
-![routed layout of release 1.3, run 037](runs/037-final.png)
+![routed layout of release 1.4, run 040](runs/040-final.png)
 
-## Current release: 1.3
+## Current release: 1.4
 
-Release 1.3 is commit `28fb939`. Its layout is built by `make final` from
-the flow of commit `ba7e0db`. Run 037, `make signoff SIGNOFF_BARS=
-SIGNOFF_ARGS=--record`, gave `SIGNOFF PASS cme: 28 passed` and wrote the
-record of `runs/signoff.csv`. The release run (038), `make signoff` with the
-release bars from a clean clone of `28fb939` with an empty build folder,
-rebuilt the same final DEF and gave `SIGNOFF PASS cme: 28 passed` with
-`release: true`, nothing left unrun and every figure within its record.
-Every own check passed in both runs but the hand-off check, which missed one
-item by 0.02 ps (What is open), so `make signoff` itself ends in FAIL.
-Against release 1.2 it mends the read request port, which accepted two
-requests at consecutive edges after `rd_req_ready` had held one, and it is a
-new layout rather than an ECO: the `scan_en` port fix and a hold stage for
-`scan_en` in shift, the `axi_phase` flip-flop placed at its pin, the grid
-vias of release 1.1 as a stage of the flow, and a leakage recovery for the
-idle power at SS. The release notes ([doc/releases.rst](doc/releases.rst))
-give each release's commit, changes, runs and what it closed.
+Release 1.4 is commit `bb170d2`. Its layout is built by `make final` from the
+flow of commit `0a056bd` and the RTL of release 1.3. Run 040, `make signoff
+SIGNOFF_BARS= SIGNOFF_ARGS=--record` in a clean clone of `bb170d2` with an
+empty build folder, rebuilt every result from the committed files, gave
+`SIGNOFF PASS cme: 28 passed` and wrote the record of `runs/signoff.csv`.
+Every own check passed, the hand-off check included, so `make signoff`
+passed. No run with the release bars was made.
+
+Against release 1.3 the design is unchanged and the flow is mended:
+
+- the stages after the tree read the constraints once the wires are loaded,
+  so hold repair times the port paths against the register that the
+  sign-off uses, and hold at FF is at least +10 ps everywhere, which the
+  sign-off configuration now holds as a goal,
+- each hand-off model is written from its own corner's libraries and carries
+  the minimum period of the register paths,
+- the `scan_out` gates stand beside their pins and take `scan_en` ahead of
+  its fanout tree,
+- the leakage recovery also works when the routed slack is under its margin,
+- the route stage calls the router again when its first call leaves markers.
+
+The release notes ([doc/releases.rst](doc/releases.rst)) give each release's
+commit, changes, runs and what it closed.
 
 ## Targets
 
 Every target is held at SS, 0.63 V, 100 C with OCV, and hold also at FF.
 
-| target | limit | release 1.3 (current) | release 1.2 |
+| target | limit | release 1.4 (current) | release 1.3 |
 |---|---|---|---|
-| setup and hold, both modes, slow, typical and fast corners, 5% OCV | no negative slack; hold at FF at least +10 ps for the chip's flat timing | setup +23.5 ps (SS), shift +150.5 ps (SS); hold +8.7 ps (FF) on `rd_ret_data` input paths, +14.7 ps (FF) between registers; under the +10 ps on five input paths (037) | setup +46.6 ps (SS), hold +10.8 ps (FF) (025, 026) |
-| `scan_en` in shift, as an input of the shift budget | no negative slack | timed with no case value; the sign-off lists no `scan_en` path among its worst hold paths; on the flow's extraction, enable hold +69.6 / +39.4 / +14.2 ps at SS / TT / FF and setup to `scan_out` +71.4 ps at SS (037) | hold +17.7 ps (FF) (025, 026) |
-| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 (037) | 1001 (025, 026) |
-| die area (goal of the frozen outline) | at most 73,032 um2 | 73,031 um2 (270.216 x 270.270 um) (037) | 73,031 um2 |
-| utilization at the floorplan, aspect | 54%, at most 1.3 | 54.01%, 1.000, frozen outline (037) | 54.00%, 1.000 (015, 017) |
-| flops behind clock gates | at least 90% | 99.8% of 28,785 (037) | 99.8% of 28,785 (015, 017) |
-| SLVT cells | at most 32% | 2.4% of 124,015 (037) | 3.4% of 125,856 (015, 017) |
-| `core_clk` skew with macro clock delay | 80 ps | 70.0 ps (037) | 68.1 ps (026) |
-| insertion delay, `core_clk` | 350 ps | 343.3 ps from the source, 318.8 ps from the pin (037) | 345.4 ps, 320.7 ps (026) |
-| insertion delay, `reg_clk` | 420 ps | 300.9 ps from the source, 276.4 ps from the pin (037) | 315.9 ps, 291.2 ps (026) |
-| hold buffers | under 10% of cell area | 8.9% (1,729.4 of 19,325.8 um2) (037) | 9.2% (015, 017) |
-| idle standard-cell power at SS | at most 15% of full load | 14.8% (3.043 of 20.622 mW) (037) | not measured at SS |
-| idle standard-cell power at TT, information | | 10.7% (2.629 of 24.656 mW) (037) | 10.6% (2.710 of 25.507 mW) (026) |
-| static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.78% VDD, 2.66% VSS (037) | 2.80% VDD, 2.68% VSS (025, 026) |
-| planned size | about 89,300 cells, 28,800 flops (corrected; first estimate about 48,000) | 90,099 cells in synthesis, 89,792 without buffers and ties, 28,785 flops (037) | 89,285 cells, 28,785 flops (015, 017) |
-| design rules | no marker outside the kit's stock classes | 0 judged on the sign-off's draw of 157 of 784 windows; 61,801 stock markers in it (037) | 0 judged in fourteen draws, 473 of 784 windows; 64,593 stock markers in the release run's draw (025, 026, 027) |
+| setup and hold, both modes, slow, typical and fast corners, 5% OCV | no negative slack; hold at FF at least +10 ps for the chip's flat timing (a goal of the sign-off) | setup +19.7 ps (SS), shift +397.5 ps (SS); hold +12.9 ps (FF) between registers and +15.6 ps (FF) on the input paths (040) | setup +23.5 ps (SS); hold +8.7 ps (FF) on `rd_ret_data` input paths, under the +10 ps (037, 038) |
+| `scan_en` in shift, as an input of the shift budget | no negative slack | timed with no case value by the sign-off; on the flow's extraction, enable hold +67.5 / +45.5 / +30.1 ps at SS / TT / FF, setup to `scan_out` +1734.0 ps at SS and hold +47.1 ps at FF (039) | enable hold +14.2 ps (FF), setup to `scan_out` +71.4 ps (SS) (037) |
+| merge rate, sustained workload | 1000 records per 1000 cycles | 1001 (040) | 1001 (037) |
+| die area (goal of the frozen outline) | at most 73,032 um2 | 73,031 um2 (270.216 x 270.270 um) (040) | 73,031 um2 |
+| utilization at the floorplan, aspect | 54%, at most 1.3 | 54.01%, 1.000, frozen outline (040) | 54.01%, 1.000 (037) |
+| flops behind clock gates | at least 90% | 99.8% of 28,785 (040) | 99.8% of 28,785 (037) |
+| SLVT cells | at most 32% | 1.9% of 123,983 (040) | 2.4% of 124,015 (037) |
+| `core_clk` skew with macro clock delay | 80 ps | 59.8 ps (040) | 70.0 ps (037) |
+| insertion delay, `core_clk` | 350 ps | 332.7 ps from the source, 310.2 ps from the pin (040) | 343.3 ps, 318.8 ps (037) |
+| insertion delay, `reg_clk` | 420 ps | 299.3 ps from the source, 276.7 ps from the pin (040) | 300.9 ps, 276.4 ps (037) |
+| hold buffers | under 10% of cell area | 9.0% (1,751.6 of 19,372.8 um2) (040) | 8.9% (037) |
+| idle standard-cell power at SS | at most 15% of full load | 14.4% (2.978 of 20.653 mW) (040) | 14.8% (037) |
+| idle standard-cell power at TT, information | | 10.4% (2.579 of 24.744 mW) (040) | 10.7% (037) |
+| static IR drop, assumed M9 bump array on the frozen outline | 3% per rail | 2.78% VDD, 2.66% VSS (040) | 2.78% VDD, 2.66% VSS (037) |
+| planned size | about 89,300 cells, 28,800 flops (corrected; first estimate about 48,000) | 90,099 cells in synthesis, 89,792 without buffers and ties, 28,785 flops (040) | 90,099 cells in synthesis, 28,785 flops (037) |
+| design rules | no marker outside the kit's stock classes | 0 judged on the sign-off's draw of 157 of 784 windows; 62,335 stock markers in it (040) | 0 judged on 157 of 784 windows; 61,801 stock markers (037) |
 
 Figures name their runs. The skew, insertion, gated share, hold buffer,
 SLVT, utilization and idle power figures come from the project's own checks
 (`make clock-report`, `make shares`, `make idle-power`, `make
-check-floorplan`), which `make signoff` runs on the final database; timing,
+check-floorplan`), which `make signoff` runs on the final database, and the
+`scan_en` figures from `make scan-en-timing` on the same layout; timing,
 rate, drop, size and design rules come from the sign-off. Insertion delay is
 given from the clock source, through the driving cell that the constraints
 put on `core_clk`, and from the pin, where the chip's tree balances to it;
 the limit is held against the larger figure. The idle figure at SS is the
-judged one; the typical figure is given as information. Release 1.2 judged
-idle power at TT only.
+judged one; the typical figure is given as information.
 
 ## What is open
 
-- Hold at FF on five input paths from `rd_ret_data` to the reader's return
-  entries is +8.7 to +10.0 ps, under the plan's +10 ps for the chip's flat
-  timing by up to 1.3 ps (run 037). These paths are timed against the port
-  budget, whose minimum input delay is 0; paths between registers keep
-  +14.7 ps. The flow's hold repair saw them above its 15 ps margin. It stands
-  in the pending list as `hold_margin_ports`.
-- The hand-off check fails on one item: the slow timing model gives
-  `core_clk` a minimum period 0.12 ps above flat timing, against the check's
-  0.1 ps (run 037). The model is the pessimistic one, and every other item
-  passed. So `make signoff` ends in FAIL although the sign-off passes; the
-  item stands in the pending list as `handoff_min_period`.
+- Release 1.4 was signed off by a run that wrote its record (run 040). The
+  run with the release bars, which compares every figure with that record
+  from a clean clone, was not made.
+- The layout stages time FF through a scene of a design linked to the SS
+  libraries, which leaves out arcs that only the FF libraries have (the
+  unconditional B to Y arc of `XNOR2x2_ASAP7_75t_R`, run 039). The
+  sign-off and the hand-off views link FF alone. How far this moves the
+  flow's hold repair at FF was not measured.
+- The grid stage reroutes signal nets near the redrawn grid vias without
+  timing them. It took the slow setup on the flow's extraction from +14.5
+  to +11.1 ps on the layout of release 1.4 and from +17.1 to +7.7 ps on an
+  earlier layout of the same flow, through the nets of fence memory
+  inputs, and to -1.1 ps on `cme8` (run 039). Only the sign-off's timing
+  of the final layout judges it.
 - The register count of the rtl check varied between sign-off runs on the
   same inputs in releases 1.0 to 1.2 (runs 015 to 026); the cause was not
   looked into.
 - The sign-off's mutants draw caught 26 of 30 (bar 85%) and the control draw
-  18 of 20 (run 037). The survivors change the engine's clock enable, the
+  18 of 20 (run 040). The survivors change the engine's clock enable, the
   intake's busy term, a fence hold bit and a table index; no port or stated
   behaviour of `cme` was shown to reveal them, and no test was added.
 - The design rule deck ran on the sign-off's draw of 157 of the die's 784
-  windows of release 1.3 (run 037); no further draws were made. Only windows
+  windows of release 1.4 (run 040); no further draws were made. Only windows
   with standard cells are drawn, so the windows over the macros alone were
   never checked. Markers in the kit's stock classes are not judged.
 - The markers of V7.M8 on the grid's V7 cuts stay. The kit's V7 cut
@@ -94,7 +104,7 @@ idle power at TT only.
   can meet the rule.
 - The sign-off's rtl check rests 15 of its compare points
   (`u_reader.a_base`) on random runs of 20,000 cycles rather than a proof
-  (runs 015 to 037).
+  (runs 015 to 040).
 - A bottom-level job in which every run but one refills at once misses full
   rate by 1 to 9 cycles in 2,176 or 2,432 records, although it meets every
   condition under which the interface promises full rate. The testbench's
@@ -123,46 +133,47 @@ its own rows `cme8_insertion` and `cme8_idle_power` are those of `cme8`, and
 `designs/cme8.json` and signed off by `signoff/cme8.toml`. Its outline is
 frozen at 299.808 x 299.970 um. Its first full pass (runs 028 to 033) ended
 in a whole sign-off, `SIGNOFF FAIL cme8` with 24 checks passed, on the RTL
-before the read request mend. The flow of release 1.3 then built a second
-layout from the mended RTL (run 037), with the `scan_en` hold stage, the
-leakage recovery and the grid stage, and with the leaf clusters of the first
+before the read request mend. The flow of release 1.4 built its latest
+layout from the mended RTL (run 039), with the leaf clusters of the first
 pass (`flow/cme8/6_cts.tcl`). Only the own checks were run on it; it has had
 no sign-off. Every failing item stands under `cme8` in
 [signoff/pending](signoff/pending). Closure and its release follow.
 
-| target | limit | `cme8`, first full pass | `cme8`, second layout, own checks |
+| target | limit | `cme8`, first full pass | `cme8`, layout of run 039, own checks |
 |---|---|---|---|
-| setup and hold, both modes, SS, TT and FF, 5% OCV (hold at FF at least +10 ps for the chip's flat timing) | no negative slack | func: setup +60.2 ps (SS), hold +11.4 ps (FF); shift: setup +146.2 ps (SS), hold -37.2 ps (SS), -29.6 ps (TT), -27.6 ps (FF) on one `scan_en` path (033) | not signed off |
-| `scan_en` in shift, as an input of the shift budget | no negative slack | the same path misses hold (033) | on the flow's extraction at SS: hold +96.9 ps, setup to `scan_out[12]` -7.5 ps, missed; the check stops at SS, so TT and FF were not read (037) |
+| setup and hold, both modes, SS, TT and FF, 5% OCV (hold at FF at least +10 ps for the chip's flat timing) | no negative slack | func: setup +60.2 ps (SS), hold +11.4 ps (FF); shift: setup +146.2 ps (SS), hold -37.2 ps (SS), -29.6 ps (TT), -27.6 ps (FF) on one `scan_en` path (033) | not signed off; on the flow's extraction setup -1.1 ps (SS), hold +12.1 ps (FF) |
+| `scan_en` in shift, as an input of the shift budget | no negative slack | the same path misses hold (033) | on the flow's extraction: enable hold +98.3 / +63.5 / +36.3 ps at SS / TT / FF, setup to `scan_out` +1728.2 ps at SS, hold +46.6 ps at FF |
 | merge rate, sustained workload with 8 runs | 1000 records per 1000 cycles | 1000 (033) | not run |
 | outline and utilization | 54%, aspect at most 1.3, frozen | 299.808 x 299.970 um (89,933 um2), 53.99%, aspect 1.001 (029) | as the first pass |
-| flops behind clock gates | at least 90% | 99.8% of 36,811 (030) | 99.8% (037) |
-| SLVT cells | at most 32% | 4.9% of 158,519 (030) | 1.9% of 160,737 (037) |
-| `core_clk` skew with macro clock delay | 80 ps | 63.6 ps (030) | 64.0 ps (037) |
-| insertion delay, `core_clk` | 350 ps | 361.0 ps from the source, 339.6 ps from the pin, missed (030) | 375.4 ps, 351.9 ps, missed (037) |
-| insertion delay, `reg_clk` | 420 ps | 341.5 ps, 320.1 ps (030) | 332.4 ps, 308.8 ps (037) |
-| hold buffers | under 10% of cell area | 7.9%, from the flow's reports (030) | 9.6% (2,392.0 of 24,943.7 um2) (037) |
-| idle standard-cell power | at most 15% of full load at SS | 11.6% at TT (031, 033) | 15.4% at SS (3.677 of 23.828 mW), missed; 10.9% at TT (037) |
+| flops behind clock gates | at least 90% | 99.8% of 36,811 (030) | 99.8% |
+| SLVT cells | at most 32% | 4.9% of 158,519 (030) | 2.2% of 158,772 |
+| `core_clk` skew with macro clock delay | 80 ps | 63.6 ps (030) | 60.4 ps |
+| insertion delay, `core_clk` | 350 ps | 361.0 ps from the source, 339.6 ps from the pin, missed (030) | 357.6 ps, 336.2 ps, missed |
+| insertion delay, `reg_clk` | 420 ps | 341.5 ps, 320.1 ps (030) | 321.7 ps, 300.3 ps |
+| hold buffers | under 10% of cell area | 7.9%, from the flow's reports (030) | 9.0% (2,229.6 of 24,756.8 um2) |
+| idle standard-cell power | at most 15% of full load at SS | 11.6% at TT (031, 033) | 15.7% at SS (3.736 of 23.768 mW), missed; 11.1% at TT |
 | static IR drop, assumed M9 bump array of six rows | 3% per rail | 3.68% VDD, 3.13% VSS, missed (033) | not run |
 | planned size | about 114,000 cells, 36,700 flops | 115,354 cells, 36,811 flops (028) | as the first pass |
 | design rules | no marker outside the kit's stock classes | the sign-off's draw passed (033) | not run |
 
 Figures name their runs (028 size, 029 placement, 030 clock tree, 033 whole
-sign-off and own checks, 037 own checks of the second layout).
+sign-off and own checks); the last column is run 039.
 
 What is open on `cme8`:
 
-- Insertion delay of `core_clk` misses its limit by 11 to 25 ps. The first
-  tree's distribution to the gates takes 156.5 ps against the plan's 100 ps.
-  Gate copies and a non-default rule on every level were tried and gained 9
-  and 2 ps (run 030), and the leaf clusters of `cme` made it worse (408.8 ps,
-  run 036), so the next tree needs a distribution of its own.
-- Idle power at SS misses 15% (15.4%, run 037), where the first pass was
+- Insertion delay of `core_clk` misses its limit by 7.6 ps (run 039). The top
+  of the tree follows the placement, and the distribution to the gates took
+  156 to 200 ps in the builds of run 039 against the plan's 100 ps. Gate
+  copies and a non-default rule on every level gained 9 and 2 ps (run 030),
+  and the leaf clusters of `cme` made it worse (408.8 ps, run 036), so the
+  next tree needs a trunk of fixed buffers to the quarters.
+- Idle power at SS misses 15% (15.7%, run 039), where the first pass was
   judged at TT only.
-- `scan_en` to `scan_out[12]` misses setup in shift by 7.5 ps on the flow's
-  extraction (run 037), through a tree of 20 levels built by design repair.
-  Hold in shift is met on the second layout by the `scan_en` hold stage, but
-  has not been judged by the sign-off.
+- The grid stage left the slow setup at -1.1 ps on the flow's extraction
+  (run 039).
+- Hold in shift is met on the flow's extraction by the `scan_en` hold stage,
+  but has not been judged by the sign-off, and the hold goal of 10 ps stands
+  in the pending list with it.
 - The static drop misses 3% on both rails (run 033). The rows beside column
   F end 0.1 um short of an M5 strap, so their last 5.3 um hang on 0.018 um
   rails. Fed rail ends brought the sign-off's drop to 3.50% on VDD and 2.80%
@@ -183,7 +194,7 @@ What is open on `cme8`:
   balancing, port budgets, resets, scan, power, the hand-off views and how to
   time the block, and what rests on estimates.
 - [doc/releases.rst](doc/releases.rst): the release notes of releases 1.0
-  to 1.3.
+  to 1.4.
 - [doc/plan.rst](doc/plan.rst): the design plan, with the planned size by
   unit, the floorplan, power grid, clocking and scan.
 - [doc/interface.rst](doc/interface.rst): ports, job beats, read tags,
