@@ -223,8 +223,8 @@ scan shift simulation. The mutants and coverage of the testbench run once, on
 configuration whose sign-off record carries them. The flow runs to the
 legalized placement rather than stopping at global placement, because the
 keep-outs around the macros are only honoured once cells are legalized.
-A dry run of CI in a clean clone with an empty HOME passed in 9 minutes
-at commit `28fb939`, beside the release run of release 1.3.
+A dry run of CI in a clean clone with an empty HOME passed in 7 minutes
+at commit `0b5611c`.
 
 `make full-rate-refill` runs the testbench's refill test, which the
 sign-off's list leaves out, on the RTL for seeds 1 to 8. It failed in both
