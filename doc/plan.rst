@@ -547,9 +547,9 @@ still took five to six buffer levels. Two more changes closed the rest (run
 
 Leaf clusters hold at most 32 sinks within 60 um. With 64 sinks within 80 um
 the latest register of the release 1.3 placement was reached 1.9 ps over the
-limit (run 036). The routed tree of run 037 reaches its latest register after
-343.3 ps from the clock source, through the driving cell that the constraints
-put on ``core_clk``, and after 318.8 ps from the pin.
+limit (run 036). The routed tree of release 1.4 reaches its latest register
+after 332.7 ps from the clock source, through the driving cell that the
+constraints put on ``core_clk``, and after 310.2 ps from the pin (run 040).
 
 Macro clock pins are clocked earlier than the flip-flops beside them by their
 internal clock delay (50 ps for 256x64, 80 ps for 64x256), so skew counted
