@@ -8,9 +8,9 @@ every own check passing (run 040). The layout holds 123,983
 placed cells (tap and filler cells aside) and 18 SRAM macros in a square
 outline. Release 1.4 is the current release, and this document describes its
 views. It was laid out from the RTL of release 1.3 by the flow of commit
-``0a056bd`` and signed off by the whole sign-off of run 040, which rebuilt
-it in a clean clone of commit ``bb170d2`` and wrote its record; no run with
-the release bars was made. Release 1.3 was laid out from the RTL with the
+``0a056bd``, signed off by the whole sign-off of run 040, which rebuilt it
+in a clean clone of commit ``bb170d2`` and wrote its record, and released by
+run 041 from a clean clone of commit ``cc2077d``. Release 1.3 was laid out from the RTL with the
 read request mend, and releases 1.0 to 1.2 shared one placement; 1.1 and 1.2
 were metal-only ECOs on the database of 1.0. The Jeonju-CME release notes give
 each release's changes and runs. The ports and registers are specified in

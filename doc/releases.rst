@@ -13,7 +13,7 @@ Release 1.4
 -----------
 
 Commit
-   ``bb170d2``; the flow of the layout is that of ``0a056bd``.
+   ``cc2077d``; the flow of the layout is that of ``0a056bd``.
 
 Change
    The RTL is that of release 1.3. The block is laid out again by a mended
@@ -51,8 +51,11 @@ Runs
      clean clone of ``bb170d2`` with an empty build folder rebuilt the
      layout (final DEF ``8b49740b...``) and gave ``SIGNOFF PASS cme: 28 passed`` with its record written; setup +19.7 ps
      at SS, hold +12.9 ps at FF, drop 2.78 %, 62,335 stock markers.
-     Every own check passed, the hand-off check included. No run with the
-     release bars was made.
+     Every own check passed, the hand-off check included.
+   - Run 041, the release run: ``make signoff`` from a clean clone of
+     ``cc2077d`` with an empty build folder rebuilt the same final DEF and
+     gave ``SIGNOFF PASS cme: 29 passed`` with ``release: true``, nothing
+     unrun and the record's 20 figures within it. Every own check passed.
 
 Closed
    Hold at FF on the ``rd_ret_data`` input paths (now +15.6 ps at worst), the
@@ -60,7 +63,8 @@ Closed
    arcs, and ``cme8``'s ``scan_en`` to ``scan_out`` setup.
 
 Open
-   The run with the release bars. The grid stage reroutes without timing.
+   The grid stage reroutes without timing. ``cme8``'s insertion delay,
+   whose tree follows the placement.
 
 Release 1.3
 -----------

@@ -102,6 +102,9 @@ run  what                      commit   stage      WNS (ps)    TNS  hold     ove
      sign-off with record,
      clean clone, SIGNOFF
      PASS, make signoff PASS
+041  release 1.4, release      cc2077d  sign-off   +19.7       0    +12.9    0     0 judged     42,461
+     bars, clean clone,
+     SIGNOFF PASS
 ==== ========================= ======== ========== =========== ==== ======== ===== ============ =========
 
 Areas include the macros. Synthesis slack is by ideal clocks and fan-out wire

@@ -14,13 +14,16 @@ is the block `cme8`, which is under work.
 
 ## Current release: 1.4
 
-Release 1.4 is commit `bb170d2`. Its layout is built by `make final` from the
+Release 1.4 is commit `cc2077d`. Its layout is built by `make final` from the
 flow of commit `0a056bd` and the RTL of release 1.3. Run 040, `make signoff
 SIGNOFF_BARS= SIGNOFF_ARGS=--record` in a clean clone of `bb170d2` with an
 empty build folder, rebuilt every result from the committed files, gave
 `SIGNOFF PASS cme: 28 passed` and wrote the record of `runs/signoff.csv`.
-Every own check passed, the hand-off check included, so `make signoff`
-passed. No run with the release bars was made.
+The release run (041), `make signoff` with the release bars in a clean clone
+of `cc2077d` with an empty build folder, rebuilt the same final DEF and gave
+`SIGNOFF PASS cme: 29 passed` with `release: true`, nothing unrun and every
+figure within its record. Every own check passed in both runs, the hand-off
+check included, so `make signoff` passed.
 
 Against release 1.3 the design is unchanged and the flow is mended:
 
@@ -74,9 +77,6 @@ judged one; the typical figure is given as information.
 
 ## What is open
 
-- Release 1.4 was signed off by a run that wrote its record (run 040). The
-  run with the release bars, which compares every figure with that record
-  from a clean clone, was not made.
 - The layout stages time FF through a scene of a design linked to the SS
   libraries, which leaves out arcs that only the FF libraries have (the
   unconditional B to Y arc of `XNOR2x2_ASAP7_75t_R`, run 039). The
